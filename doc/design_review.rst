@@ -1,0 +1,145 @@
+..
+   ==========================================================================
+   design_review.rst  plan review findings and their coverage
+   ==========================================================================
+
+=========================
+Perdita-ESU design review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed by reading, against the requirements and the locked
+limits, before design work started. A second reading of the plan added the
+cases S1 to S5. Each finding below gives the failing case, its severity, the
+fix or the reason for none, and the test or run that covers it. Bench runs are
+named by their ``+test=`` argument in ``designs/esu.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A lane lying east-west walls its inner 256x128 macro's 267 pins behind
+       the outer one, with about 215 tracks for them.
+     - serious
+     - The lane stands north-south with the two 256x128 macros on the long
+       edges, pins facing inward. Beat ports south, partial ports north.
+     - ``scripts/check_floorplan.py`` in CI (pin sides, orientation, channels);
+       global-route congestion in ``runs/``.
+   * - R2
+     - A whole node of degree 16 at T = 16 gives its result 29 cycles after
+       its last beat, because the lane accumulates one edge a cycle.
+     - serious
+     - Latency is P + d - ceil(d/4) with P = 13; T is limited to 4 to 8, so at
+       most 19 cycles.
+     - Bench run ``latency`` (figure ``unsplit_latency_cycles``, goal at most 20).
+   * - R3
+     - Twelve staging entries overflow on a 16-edge burst into one lane, and
+       nothing stopped the overflow.
+     - serious
+     - 20 staging entries per lane. The router keeps an exact staging model
+       and forwards nothing that could overflow it.
+     - Bench run ``workload`` (figure ``edges_per_cycle``, goal at least 3.99);
+       bench run ``onelane``; the staging assertion in ``esu_lane_input``.
+   * - R4
+     - A bare toggle for settings loses a write when one domain resets alone.
+     - serious
+     - Four-phase exchange repeated continuously, idle restored by either
+       reset; the core fetches a word after its own reset before raising ready.
+     - Bench runs ``core_reset``, ``ring_reset`` and ``both_resets`` (APPLIED
+       read back equals the settings that the results show).
+   * - R5
+     - Ports accepted transfers during the reset synchronizer's delay.
+     - serious
+     - Each reset pin forces its domain's ready and valid outputs low through
+       a gate on the pin.
+     - Bench reset runs, with an assertion that no handshake completes while a
+       reset pin is low.
+   * - R6
+     - A degree-0 node, or a split node that misses a lane, stalls in-order
+       release for good.
+     - serious
+     - Degree-0 entries are complete and empty in registers; the router sends
+       each split node's lanes-touched mask to the merge unit.
+     - Bench run ``degrees`` (degree-0 runs, split nodes over partly filled
+       beats).
+   * - R7
+     - The late rule cannot be built on committed-edge counters alone.
+     - serious
+     - The balancer keeps queued-edge counters with registered over-256 flags
+       in the base revision.
+     - The late revision's bench cases and its sign-off ``frozen`` check.
+   * - R8
+     - The top SRAMs' M4 supply pins reach no grid.
+     - minor
+     - M5 straps over the top SRAMs, joined to M6.
+     - Sign-off ``grid`` and ``macros`` at the top.
+   * - R9
+     - Even and odd descriptor banks clash at an even fill.
+     - minor
+     - A one-entry write holding register written into the bank that the read
+       leaves free.
+     - Bank-clash assertion in ``esu_desc_queue``; bench run ``workload``.
+   * - R10
+     - The area estimate was too low for the lane's registers.
+     - minor
+     - Sizes come from the first synthesis.
+     - Cell and area count of the first synthesis in ``runs/``.
+   * - R11
+     - The clock table named six top SRAMs instead of four.
+     - minor
+     - Corrected to four.
+     - Sign-off ``macros`` and ``clocks`` at the top.
+   * - R12
+     - The cell ceiling is three times the planned size.
+     - minor
+     - None: the locked figure is a ceiling; counts are reported against the
+       planned 24,000 and 17,000.
+     - Cell count of the first synthesis in ``runs/``.
+   * - R13
+     - Combining partials on arrival with a running maximum makes a split
+       node's result depend on arrival order.
+     - serious
+     - Segments are stored apart and shifted once to the final maximum at
+       release, which is exact and order-free.
+     - Bench run ``splitorder`` (one split node under different lane backlogs).
+   * - S1
+     - A beat [A0 B0 B1 B2] with B unassigned because A and 63 degree-0 nodes
+       hold every entry deadlocks tag allocation against ``edge_ready``.
+     - serious
+     - The router forwards the slots of assigned nodes from the ingress buffer
+       and leaves the rest waiting; ``edge_ready`` depends only on the buffer.
+     - Bench run ``degrees`` (case S1).
+   * - S2
+     - A lane cannot tell which edge of a split node ends its segment when the
+       node's last edge goes to another lane in a later beat.
+     - serious
+     - A lane holds its newest split edge until its next edge of that node or
+       the node's last slot in any lane's slot.
+     - Bench run ``degrees`` (degree 9 in beats of 4, 2 and 3 edges).
+   * - S3
+     - A slope change between two beats that each hold a node boundary scores
+       one node with two slopes.
+     - serious
+     - A new word stops assignment; the assigned nodes' edges are forwarded
+       and scored, then the word applies.
+     - Bench run ``ring`` (slope change in boundary-crossing traffic).
+   * - S4
+     - Committed counters drift after split nodes in partly filled beats and
+       starve two lanes.
+     - serious
+     - Split edges are counted when forwarded to their actual lane.
+     - Bench run ``onelane`` (second phase rate).
+   * - S5
+     - The top's IR analysis would leave out the lanes' load.
+     - serious
+     - The top's analysis draws each lane's own power at its M5 supply pins.
+     - Top sign-off ``ir`` (each hardened block counts with its own run's
+       power); not yet run.
