@@ -1,0 +1,119 @@
+// ==========================================================================
+// esu_ingress.sv  two-entry edge beat buffer
+// ==========================================================================
+
+module esu_ingress (
+  input  logic         clk,
+  input  logic         core_rst_n,
+  input  logic         core_ready,
+
+  input  logic         edge_valid,
+  input  logic [607:0] edge_data,
+  output logic         edge_ready_q,
+
+  output logic         head_valid,
+  output logic [607:0] head_data,
+  output logic [2:0]   head_slots,
+  input  logic         head_pop
+);
+
+  logic [607:0] entry_data [2];
+  logic         entry_valid [2];
+  logic         load_entry [2];
+  logic         write_select;
+  logic         read_select;
+  logic         data_select;
+
+  logic         accept;
+  logic         pop;
+  logic [1:0]   count;
+  logic [1:0]   count_next;
+  logic         write_select_next;
+  logic         ready_next;
+  logic [2:0]   entry_slots [2];
+
+  assign accept = edge_valid & edge_ready_q;
+  assign pop    = head_valid & head_pop;
+
+  // Beat capture
+  // The entries load on a registered enable whether or not a beat is
+  // offered, so the pin sees only the hold mux in front of each flop.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (load_entry[i]) begin
+        entry_data[i] <= edge_data;
+      end
+    end
+  end
+
+  // Occupancy
+  assign count             = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]};
+  assign count_next        = count + {1'b0, accept} - {1'b0, pop};
+  assign write_select_next = write_select ^ accept;
+  assign ready_next        = core_ready & (count_next <= 2'd1);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      write_select <= 1'b0;
+      read_select  <= 1'b0;
+      data_select  <= 1'b0;
+      edge_ready_q <= 1'b0;
+      for (int i = 0; i < 2; i++) begin
+        entry_valid[i] <= 1'b0;
+        load_entry[i]  <= 1'b0;
+      end
+    end else begin
+      write_select <= write_select_next;
+      read_select  <= read_select ^ pop;
+      data_select  <= read_select ^ pop;
+      edge_ready_q <= ready_next;
+      for (int i = 0; i < 2; i++) begin
+        if (accept && write_select == i[0]) begin
+          entry_valid[i] <= 1'b1;
+        end else if (pop && read_select == i[0]) begin
+          entry_valid[i] <= 1'b0;
+        end
+        load_entry[i] <= ready_next & (write_select_next == i[0]);
+      end
+    end
+  end
+
+  // Head beat
+  // data_select is a copy of read_select that drives only the 608-bit mux,
+  // so that the slot count and head_valid see a light select.
+  assign head_valid = entry_valid[read_select];
+  assign head_data  = data_select ? entry_data[1] : entry_data[0];
+
+  // Packed slot count
+  // Each entry counts its own slots, and only the 3-bit counts pass the
+  // head mux. A slot after the first invalid one does not count.
+  for (genvar i = 0; i < 2; i++) begin : g_count
+    always_comb begin
+      entry_slots[i] = 3'd0;
+      if (entry_data[i][144]) begin
+        entry_slots[i] = 3'd1;
+        if (entry_data[i][296]) begin
+          entry_slots[i] = 3'd2;
+          if (entry_data[i][448]) begin
+            entry_slots[i] = 3'd3;
+            if (entry_data[i][600]) begin
+              entry_slots[i] = 3'd4;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  assign head_slots = head_valid ? entry_slots[read_select] : 3'd0;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (!(accept && entry_valid[write_select]))
+        else $error("esu_ingress: beat accepted into an occupied entry");
+    end
+  end
+`endif
+
+endmodule
