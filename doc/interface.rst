@@ -97,7 +97,10 @@ write updates the register and leaves as a response with the written data; a
 read leaves as a response with the register's value. Either response keeps the
 write bit, node and address of the request. Every other valid flit is passed on
 unchanged. The output follows the input by exactly one ``ring_clk`` cycle.
-Flits that arrive while ``ring_rst_n`` is low are dropped.
+The ring node leaves reset two ``ring_clk`` cycles after ``ring_rst_n`` rises,
+because the pin passes a two-stage synchronizer. Flits that arrive while
+``ring_rst_n`` is low or in those two cycles are dropped, and the first flit
+that is served is the one registered at the third rising edge after release.
 
 2. Registers
 ============
@@ -115,7 +118,8 @@ Address    Name          Type  Fields                                        Res
 =========  ============  ====  ============================================  ==========
 
 ``SETTINGS.T`` written below 4 reads and applies as 4, above 8 as 8. Other
-bits of ``SETTINGS`` read as 0. The slope is unsigned with 16 fraction bits.
+bits of ``SETTINGS`` read as 0. The response to a write carries the data of the
+request as sent, before clamping. The slope is unsigned with 16 fraction bits.
 ``STATUS`` and ``APPLIED`` are copies that cross from the core and can lag it
 by one status exchange (about 20 ``ring_clk`` cycles). ``seq_mismatch`` and
 ``last_mismatch`` are sticky until a core reset. ``core_ready`` is 1 once the

@@ -1,0 +1,19 @@
+// ==========================================================================
+// esu_clock_gate.sv  integrated clock gate with scan override
+// ==========================================================================
+
+module esu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .GCLK (gated_clk),
+    .ENA  (enable),
+    .SE   (scan_enable),
+    .CLK  (clk)
+  );
+
+endmodule
