@@ -1,0 +1,12 @@
+tb/esu_tables_pkg.sv
+rtl/esu_exp2_rom.sv
+rtl/esu_sram_256x128.sv
+rtl/esu_sram_256x64.sv
+models/fakeram_256x128.v
+models/fakeram_256x64.v
+rtl/esu_lane_input.sv
+rtl/esu_lane_queue.sv
+rtl/esu_lane_scale.sv
+rtl/esu_lane_accum.sv
+rtl/esu_lane.sv
+tests/unit/esu_lane_tb.sv
