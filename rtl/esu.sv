@@ -154,6 +154,7 @@ module esu (
     .clk          (core_clk),
     .core_rst_n   (core_rst_n),
     .core_ready   (core_ready),
+    .scan_enable  (scan_enable),
     .edge_valid   (edge_valid),
     .edge_data    (edge_data),
     .edge_ready_q (edge_ready_q),
@@ -178,6 +179,7 @@ module esu (
     .clk            (core_clk),
     .core_rst_n     (core_rst_n),
     .core_ready     (core_ready),
+    .scan_enable    (scan_enable),
     .node_valid     (node_valid),
     .node_desc      (node_desc),
     .node_ready_q   (node_ready_q),
@@ -207,6 +209,7 @@ module esu (
   esu_router u_router (
     .clk         (core_clk),
     .core_rst_n  (core_rst_n),
+    .scan_enable (scan_enable),
     .head_valid  (head_valid),
     .head_data   (head_data),
     .head_slots  (head_slots),
@@ -316,6 +319,7 @@ module esu (
   esu_merge u_merge (
     .clk            (core_clk),
     .core_rst_n     (core_rst_n),
+    .scan_enable    (scan_enable),
     .part_valid     (part_valid),
     .part_ready     (part_ready),
     .part_tag       (part_tag),
@@ -342,6 +346,7 @@ module esu (
   esu_normalizer u_normalizer (
     .clk            (core_clk),
     .core_rst_n     (core_rst_n),
+    .scan_enable    (scan_enable),
     .norm_valid     (norm_valid),
     .norm_ready     (norm_ready),
     .norm_id        (norm_id),

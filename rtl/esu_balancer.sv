@@ -6,6 +6,7 @@ module esu_balancer (
   input  logic        clk,
   input  logic        core_rst_n,
   input  logic        core_ready,
+  input  logic        scan_enable = 1'b0,
 
   input  logic        node_valid,
   input  logic [63:0] node_desc,
@@ -50,6 +51,7 @@ module esu_balancer (
     .clk          (clk),
     .core_rst_n   (core_rst_n),
     .core_ready   (core_ready),
+    .scan_enable  (scan_enable),
     .node_valid   (node_valid),
     .node_desc    (node_desc),
     .node_ready_q (node_ready_q),
@@ -143,21 +145,37 @@ module esu_balancer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take && !desc_empty) begin
-      asg_degree <= desc_degree;
-      asg_score  <= desc_score;
-      asg_tag    <= tag_head;
-      asg_split  <= choice_split;
-      asg_lane   <= choice_lane;
-      asg_seq    <= sequence_number;
-    end
-    if (take) begin
-      node_rec_tag   <= tag_head;
-      node_rec_split <= choice_split & ~desc_empty;
-      node_rec_empty <= desc_empty;
-      node_rec_id    <= desc_id;
-    end
+  logic asg_clk;
+  logic node_rec_clk;
+
+  esu_clock_gate u_asg_gate (
+    .clk         (clk),
+    .enable      (take & ~desc_empty),
+    .scan_enable (scan_enable),
+    .gated_clk   (asg_clk)
+  );
+
+  esu_clock_gate u_node_rec_gate (
+    .clk         (clk),
+    .enable      (take),
+    .scan_enable (scan_enable),
+    .gated_clk   (node_rec_clk)
+  );
+
+  always_ff @(posedge asg_clk) begin
+    asg_degree <= desc_degree;
+    asg_score  <= desc_score;
+    asg_tag    <= tag_head;
+    asg_split  <= choice_split;
+    asg_lane   <= choice_lane;
+    asg_seq    <= sequence_number;
+  end
+
+  always_ff @(posedge node_rec_clk) begin
+    node_rec_tag   <= tag_head;
+    node_rec_split <= choice_split & ~desc_empty;
+    node_rec_empty <= desc_empty;
+    node_rec_id    <= desc_id;
   end
 
   // ------------------------------------------------------------------------

@@ -6,6 +6,7 @@ module esu_desc_queue (
   input  logic        clk,
   input  logic        core_rst_n,
   input  logic        core_ready,
+  input  logic        scan_enable = 1'b0,
 
   input  logic        node_valid,
   input  logic [63:0] node_desc,
@@ -113,15 +114,31 @@ module esu_desc_queue (
   // Input and holding registers
   // ------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (node_ready_q) begin
-      input_data  <= node_desc;
-      input_index <= write_index;
-    end
-    if (input_to_hold) begin
-      hold_data  <= input_data;
-      hold_index <= input_index;
-    end
+  logic input_clk;
+  logic hold_clk;
+
+  esu_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (node_ready_q),
+    .scan_enable (scan_enable),
+    .gated_clk   (input_clk)
+  );
+
+  esu_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (input_to_hold),
+    .scan_enable (scan_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_data  <= node_desc;
+    input_index <= write_index;
+  end
+
+  always_ff @(posedge hold_clk) begin
+    hold_data  <= input_data;
+    hold_index <= input_index;
   end
 
   always_ff @(posedge clk) begin
@@ -197,23 +214,40 @@ module esu_desc_queue (
   assign pop       = desc_valid & desc_pop;
   assign push_slot = prefetch_count - {2'd0, pop};
 
-  logic [63:0] prefetch_shifted [PREFETCH_DEPTH];
+  // An entry loads when the queue moves up or a word lands in it. The last
+  // entry has nothing above it and loads only from a push.
+  logic        push_here [PREFETCH_DEPTH];
+  logic        prefetch_load [PREFETCH_DEPTH];
+  logic [63:0] prefetch_next [PREFETCH_DEPTH];
 
   always_comb begin
-    for (int i = 0; i < PREFETCH_DEPTH - 1; i++) begin
-      prefetch_shifted[i] = pop ? prefetch_data[i + 1] : prefetch_data[i];
+    for (int i = 0; i < PREFETCH_DEPTH; i++) begin
+      push_here[i] = push && push_slot == i[2:0];
     end
-    prefetch_shifted[PREFETCH_DEPTH - 1] = prefetch_data[PREFETCH_DEPTH - 1];
+    for (int i = 0; i < PREFETCH_DEPTH - 1; i++) begin
+      prefetch_load[i] = pop | push_here[i];
+      prefetch_next[i] = push_here[i] ? push_data : prefetch_data[i + 1];
+    end
+    prefetch_load[PREFETCH_DEPTH - 1] = push_here[PREFETCH_DEPTH - 1];
+    prefetch_next[PREFETCH_DEPTH - 1] = push_data;
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < PREFETCH_DEPTH; i++) begin
-      if (push && push_slot == i[2:0]) begin
-        prefetch_data[i] <= push_data;
-      end else begin
-        prefetch_data[i] <= prefetch_shifted[i];
-      end
+  for (genvar i = 0; i < PREFETCH_DEPTH; i++) begin : g_prefetch
+    logic        entry_clk;
+    logic [63:0] entry;
+
+    esu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (prefetch_load[i]),
+      .scan_enable (scan_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= prefetch_next[i];
     end
+
+    assign prefetch_data[i] = entry;
   end
 
   always_ff @(posedge clk) begin

@@ -6,6 +6,7 @@ module esu_ingress (
   input  logic         clk,
   input  logic         core_rst_n,
   input  logic         core_ready,
+  input  logic         scan_enable = 1'b0,
 
   input  logic         edge_valid,
   input  logic [607:0] edge_data,
@@ -36,14 +37,24 @@ module esu_ingress (
   assign pop    = head_valid & head_pop;
 
   // Beat capture
-  // The entries load on a registered enable whether or not a beat is
-  // offered, so the pin sees only the hold mux in front of each flop.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (load_entry[i]) begin
-        entry_data[i] <= edge_data;
-      end
+  // Each entry has its own clock gate, enabled by a registered load flag
+  // whether or not a beat is offered, so the pins drive the flops directly.
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic         entry_clk;
+    logic [607:0] beat;
+
+    esu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load_entry[i]),
+      .scan_enable (scan_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      beat <= edge_data;
     end
+
+    assign entry_data[i] = beat;
   end
 
   // Occupancy

@@ -5,6 +5,7 @@
 module esu_merge (
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         scan_enable = 1'b0,
 
   input  logic         part_valid [4],
   output logic         part_ready [4],
@@ -56,14 +57,28 @@ module esu_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (intake_capture[k]) begin
-        intake_tag[k]   <= part_tag[k];
-        intake_split[k] <= part_split[k];
-        intake_data[k]  <= part_data[k];
-      end
+  for (genvar k = 0; k < 4; k++) begin : g_intake
+    logic         intake_clk;
+    logic [5:0]   tag;
+    logic         split;
+    logic [295:0] data;
+
+    esu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (intake_capture[k]),
+      .scan_enable (scan_enable),
+      .gated_clk   (intake_clk)
+    );
+
+    always_ff @(posedge intake_clk) begin
+      tag   <= part_tag[k];
+      split <= part_split[k];
+      data  <= part_data[k];
     end
+
+    assign intake_tag[k]   = tag;
+    assign intake_split[k] = split;
+    assign intake_data[k]  = data;
   end
 
   // ========================================================================
@@ -212,25 +227,37 @@ module esu_merge (
   assign issue_free = ~issue_busy | (op_issue & op_last);
 
   // Node in issue
+  logic         issue_clk;
+
+  esu_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (load),
+    .scan_enable (scan_enable),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issue_empty <= head_empty;
+    issue_id    <= head_id;
+    issue_split <= head_split;
+    for (int k = 0; k < 4; k++) begin
+      if (head_split) begin
+        issue_from_memory[k] <= slot_stored[k];
+        issue_lane[k]        <= 2'(k);
+        issue_address[k]     <= slot_entry[k];
+        issue_max[k]         <= head_lanes[k] ? slot_max[k] : 8'h80;
+      end else begin
+        issue_from_memory[k] <= slot_stored[0] & ~head_empty;
+        issue_lane[k]        <= whole_lane;
+        issue_address[k]     <= head;
+        issue_max[k]         <= 8'h00;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
-      issue_first   <= 1'b1;
-      issue_empty   <= head_empty;
-      issue_id      <= head_id;
-      issue_split   <= head_split;
-      for (int k = 0; k < 4; k++) begin
-        if (head_split) begin
-          issue_from_memory[k] <= slot_stored[k];
-          issue_lane[k]        <= 2'(k);
-          issue_address[k]     <= slot_entry[k];
-          issue_max[k]         <= head_lanes[k] ? slot_max[k] : 8'h80;
-        end else begin
-          issue_from_memory[k] <= slot_stored[0] & ~head_empty;
-          issue_lane[k]        <= whole_lane;
-          issue_address[k]     <= head;
-          issue_max[k]         <= 8'h00;
-        end
-      end
+      issue_first <= 1'b1;
     end else if (op_issue) begin
       issue_first <= 1'b0;
     end
@@ -318,6 +345,20 @@ module esu_merge (
   assign store_low_data  = intake_data[write_lane][255:0];
   assign store_high_data = {216'd0, intake_data[write_lane][295:256]};
 
+  // Entry written
+  // Each lane decodes its own tag from registers, so the late grant only
+  // selects among four decodes on its way to the maximum gates.
+  logic [63:0]  write_entry;
+
+  always_comb begin
+    write_entry = 64'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (write_grant && write_lane == 2'(k)) begin
+        write_entry = write_entry | (64'd1 << intake_tag[k]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       write_priority <= 2'd0;
@@ -374,17 +415,24 @@ module esu_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (op_issue) begin
-      access_from_memory <= issue_from_memory[op_slot];
-      access_empty       <= issue_empty;
-      access_lane        <= issue_lane[op_slot];
-      access_shift       <= op_shift;
-      access_first       <= issue_first;
-      access_last        <= op_last;
-      access_id          <= issue_id;
-      access_split       <= issue_split;
-    end
+  logic         access_clk;
+
+  esu_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (op_issue),
+    .scan_enable (scan_enable),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_from_memory <= issue_from_memory[op_slot];
+    access_empty       <= issue_empty;
+    access_lane        <= issue_lane[op_slot];
+    access_shift       <= op_shift;
+    access_first       <= issue_first;
+    access_last        <= op_last;
+    access_id          <= issue_id;
+    access_split       <= issue_split;
   end
 
   // Select stage
@@ -411,17 +459,24 @@ module esu_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_valid && !engine_stall) begin
-      select_from_memory <= access_from_memory;
-      select_empty       <= access_empty;
-      select_lane        <= access_lane;
-      select_shift       <= access_shift;
-      select_first       <= access_first;
-      select_last        <= access_last;
-      select_id          <= access_id;
-      select_split       <= access_split;
-    end
+  logic         select_clk;
+
+  esu_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (access_valid & ~engine_stall),
+    .scan_enable (scan_enable),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    select_from_memory <= access_from_memory;
+    select_empty       <= access_empty;
+    select_lane        <= access_lane;
+    select_shift       <= access_shift;
+    select_first       <= access_first;
+    select_last        <= access_last;
+    select_id          <= access_id;
+    select_split       <= access_split;
   end
 
   // The read behind this one lands in the wrapper register during a stall,
@@ -436,10 +491,17 @@ module esu_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (engine_stall && select_valid && select_from_memory && !select_held) begin
-      held_word <= read_word;
-    end
+  logic         held_clk;
+
+  esu_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (engine_stall & select_valid & select_from_memory & ~select_held),
+    .scan_enable (scan_enable),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_word <= read_word;
   end
 
   always_comb begin
@@ -469,17 +531,24 @@ module esu_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (select_move) begin
-      add_first   <= select_first;
-      add_last    <= select_last;
-      add_empty   <= select_empty;
-      add_id      <= select_id;
-      add_split   <= select_split;
-      add_shift   <= select_shift[1:0];
-      for (int i = 0; i < 9; i++) begin
-        add_term[i] <= $signed(select_word[32*i +: 32]) >>> {select_shift[4:2], 2'd0};
-      end
+  logic         add_clk;
+
+  esu_clock_gate u_add_gate (
+    .clk         (clk),
+    .enable      (select_move),
+    .scan_enable (scan_enable),
+    .gated_clk   (add_clk)
+  );
+
+  always_ff @(posedge add_clk) begin
+    add_first <= select_first;
+    add_last  <= select_last;
+    add_empty <= select_empty;
+    add_id    <= select_id;
+    add_split <= select_split;
+    add_shift <= select_shift[1:0];
+    for (int i = 0; i < 9; i++) begin
+      add_term[i] <= $signed(select_word[32*i +: 32]) >>> {select_shift[4:2], 2'd0};
     end
   end
 
@@ -504,21 +573,38 @@ module esu_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (add_move) begin
-      for (int i = 0; i < 9; i++) begin
-        if (add_last) begin
-          out_sum[i] <= sum[i];
-        end else begin
-          accumulator[i] <= sum[i];
-        end
-      end
-      if (add_last) begin
-        out_empty   <= add_empty;
-        out_id      <= add_id;
-        out_split   <= add_split;
-      end
+  // The last segment of a node goes to the output register and every other
+  // one to the accumulator, so each has its own gate.
+  logic         accumulator_clk;
+  logic         out_clk;
+
+  esu_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (add_move & ~add_last),
+    .scan_enable (scan_enable),
+    .gated_clk   (accumulator_clk)
+  );
+
+  esu_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (add_move & add_last),
+    .scan_enable (scan_enable),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
+    for (int i = 0; i < 9; i++) begin
+      accumulator[i] <= sum[i];
     end
+  end
+
+  always_ff @(posedge out_clk) begin
+    for (int i = 0; i < 9; i++) begin
+      out_sum[i] <= sum[i];
+    end
+    out_empty <= add_empty;
+    out_id    <= add_id;
+    out_split <= add_split;
   end
 
   assign out_take = out_valid & norm_ready;
@@ -597,19 +683,58 @@ module esu_merge (
     end
   end
 
-  // Node and end records
-  always_ff @(posedge clk) begin
-    if (node_rec_valid) begin
-      entry_split[node_rec_tag] <= node_rec_split;
-      entry_empty[node_rec_tag] <= node_rec_empty;
-      entry_id[node_rec_tag]    <= node_rec_id;
+  // Node records, end records and stored maxima
+  // Each entry has a gate for each of its three writers.
+  for (genvar i = 0; i < 64; i++) begin : g_entry
+    logic         node_clk;
+    logic         end_clk;
+    logic         max_clk;
+    logic         split;
+    logic         empty;
+    logic [23:0]  id;
+    logic [3:0]   lanes;
+    logic [7:0]   maximum;
+
+    esu_clock_gate u_node_gate (
+      .clk         (clk),
+      .enable      (node_rec_valid && node_rec_tag == 6'(i)),
+      .scan_enable (scan_enable),
+      .gated_clk   (node_clk)
+    );
+
+    esu_clock_gate u_end_gate (
+      .clk         (clk),
+      .enable      (end_valid && end_tag == 6'(i)),
+      .scan_enable (scan_enable),
+      .gated_clk   (end_clk)
+    );
+
+    esu_clock_gate u_max_gate (
+      .clk         (clk),
+      .enable      (write_entry[i]),
+      .scan_enable (scan_enable),
+      .gated_clk   (max_clk)
+    );
+
+    always_ff @(posedge node_clk) begin
+      split <= node_rec_split;
+      empty <= node_rec_empty;
+      id    <= node_rec_id;
     end
-    if (end_valid) begin
-      entry_lanes[end_tag] <= end_mask;
+
+    always_ff @(posedge end_clk) begin
+      lanes <= end_mask;
     end
-    if (write_grant) begin
-      entry_max[intake_tag[write_lane]] <= intake_data[write_lane][7:0];
+
+    always_ff @(posedge max_clk) begin
+      maximum <= intake_data[write_lane][7:0];
     end
+
+    assign entry_split[i] = split;
+    assign entry_empty[i] = empty;
+    assign entry_id[i]    = id;
+    assign entry_lanes[i] = lanes;
+    assign entry_max[i]   = maximum;
   end
 
   // Flags drop in two places. The open flag drops at release, so the head

@@ -5,6 +5,7 @@
 module esu_normalizer (
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         scan_enable = 1'b0,
 
   input  logic         norm_valid,
   output logic         norm_ready,
@@ -67,15 +68,22 @@ module esu_normalizer (
     end
   end
 
+  logic input_clk;
+
+  esu_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (~stall & norm_valid),
+    .scan_enable (scan_enable),
+    .gated_clk   (input_clk)
+  );
+
   // A node frees one entry or four, so bit 2 alone travels with it
-  always_ff @(posedge clk) begin
-    if (!stall && norm_valid) begin
-      input_id      <= norm_id;
-      input_empty   <= norm_empty;
-      input_four    <= norm_entries[2];
-      for (int i = 0; i < 9; i++) begin
-        input_sum[i] <= norm_sum[32*i +: 32];
-      end
+  always_ff @(posedge input_clk) begin
+    input_id    <= norm_id;
+    input_empty <= norm_empty;
+    input_four  <= norm_entries[2];
+    for (int i = 0; i < 9; i++) begin
+      input_sum[i] <= norm_sum[32*i +: 32];
     end
   end
 
@@ -136,18 +144,25 @@ module esu_normalizer (
   // column's own leading zeros. Its fixed part is formed here. Bit 0 of a
   // normalized column is always zero and the reciprocal always has bit 15
   // set, so neither is stored.
-  always_ff @(posedge clk) begin
-    if (!stall && input_valid) begin
-      scale_id         <= input_id;
-      scale_empty      <= input_empty;
-      scale_four       <= input_four;
-      scale_reciprocal <= reciprocal[14:0];
-      for (int j = 0; j < 8; j++) begin
-        scale_sign[j]     <= column_sign[j];
-        scale_zero[j]     <= column_zero[j];
-        scale_normal[j]   <= column_normal[j][31:1];
-        scale_exponent[j] <= 8'd126 + 8'(weight_zeros) - 8'(column_zeros[j]);
-      end
+  logic scale_clk;
+
+  esu_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (~stall & input_valid),
+    .scan_enable (scan_enable),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    scale_id         <= input_id;
+    scale_empty      <= input_empty;
+    scale_four       <= input_four;
+    scale_reciprocal <= reciprocal[14:0];
+    for (int j = 0; j < 8; j++) begin
+      scale_sign[j]     <= column_sign[j];
+      scale_zero[j]     <= column_zero[j];
+      scale_normal[j]   <= column_normal[j][31:1];
+      scale_exponent[j] <= 8'd126 + 8'(weight_zeros) - 8'(column_zeros[j]);
     end
   end
 
@@ -181,17 +196,24 @@ module esu_normalizer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall && scale_valid) begin
-      round_id      <= scale_id;
-      round_empty   <= scale_empty;
-      round_four    <= scale_four;
-      for (int j = 0; j < 8; j++) begin
-        round_sign[j]     <= scale_sign[j];
-        round_zero[j]     <= scale_zero[j];
-        round_product[j]  <= product[j];
-        round_exponent[j] <= scale_exponent[j];
-      end
+  logic round_clk;
+
+  esu_clock_gate u_round_gate (
+    .clk         (clk),
+    .enable      (~stall & scale_valid),
+    .scan_enable (scan_enable),
+    .gated_clk   (round_clk)
+  );
+
+  always_ff @(posedge round_clk) begin
+    round_id    <= scale_id;
+    round_empty <= scale_empty;
+    round_four  <= scale_four;
+    for (int j = 0; j < 8; j++) begin
+      round_sign[j]     <= scale_sign[j];
+      round_zero[j]     <= scale_zero[j];
+      round_product[j]  <= product[j];
+      round_exponent[j] <= scale_exponent[j];
     end
   end
 
@@ -241,13 +263,20 @@ module esu_normalizer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall && round_valid) begin
-      result_four       <= round_four;
-      result_data[23:0] <= round_id;
-      for (int j = 0; j < 8; j++) begin
-        result_data[16*j+24 +: 16] <= column_bf16[j];
-      end
+  logic result_clk;
+
+  esu_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (~stall & round_valid),
+    .scan_enable (scan_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_four       <= round_four;
+    result_data[23:0] <= round_id;
+    for (int j = 0; j < 8; j++) begin
+      result_data[16*j+24 +: 16] <= column_bf16[j];
     end
   end
 

@@ -5,6 +5,7 @@
 module esu_router (
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         scan_enable = 1'b0,
 
   input  logic         head_valid,
   input  logic [607:0] head_data,
@@ -339,12 +340,34 @@ module esu_router (
 
   always_ff @(posedge clk) begin
     head_remaining <= next_head_remaining;
-    if (push) begin
-      record_degree[record_tail] <= asg_degree;
-      record_score[record_tail]  <= asg_score;
-      record_tag[record_tail]    <= asg_tag;
-      record_seq[record_tail]    <= asg_seq;
+  end
+
+  // Record ring
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_record
+    logic        record_clk;
+    logic [23:0] degree;
+    logic [15:0] score;
+    logic [5:0]  tag;
+    logic [5:0]  seq;
+
+    esu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && record_tail == 3'(i)),
+      .scan_enable (scan_enable),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      degree <= asg_degree;
+      score  <= asg_score;
+      tag    <= asg_tag;
+      seq    <= asg_seq;
     end
+
+    assign record_degree[i] = degree;
+    assign record_score[i]  = score;
+    assign record_tag[i]    = tag;
+    assign record_seq[i]    = seq;
   end
 
   // ------------------------------------------------------------------------
