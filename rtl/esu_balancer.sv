@@ -182,17 +182,25 @@ module esu_balancer (
   // Lane counters
   // ------------------------------------------------------------------------
 
-  // Both sums of each committed counter are formed from registers, so the
-  // lane choice only selects between them at the end of the cycle.
+  // The forwarded counts come late from the router, so each sum is formed
+  // from registers first and the count is added last, in the low four bits
+  // with a carry into the rest.
+  function automatic logic [9:0] add_forwarded(input logic [9:0] base, input logic [2:0] count);
+    logic [4:0] low;
+    low = {1'b0, base[3:0]} + {2'b00, count};
+    return {low[4] ? base[9:4] + 6'd1 : base[9:4], low[3:0]};
+  endfunction
+
   logic [9:0] committed_kept [4];
   logic [9:0] committed_grown [4];
   logic [9:0] queued_next [4];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      committed_kept[k]  = committed[k] + {7'd0, fwd_split[k]} - {9'd0, credit_taken[k]};
-      committed_grown[k] = committed_kept[k] + {6'd0, desc_degree[3:0]};
-      queued_next[k]     = lane_queued[k] + {7'd0, fwd_count[k]} - {9'd0, credit_taken[k]};
+      committed_kept[k]  = add_forwarded(committed[k] - {9'd0, credit_taken[k]}, fwd_split[k]);
+      committed_grown[k] = add_forwarded(committed[k] - {9'd0, credit_taken[k]} + {6'd0, desc_degree[3:0]},
+                                         fwd_split[k]);
+      queued_next[k]     = add_forwarded(lane_queued[k] - {9'd0, credit_taken[k]}, fwd_count[k]);
     end
   end
 

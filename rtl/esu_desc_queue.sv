@@ -159,18 +159,28 @@ module esu_desc_queue (
 
   // Ready
   // At most 512 entries are between the input register and the SRAM read,
-  // so no unread entry is written over. The room is found for both outcomes
-  // of the handshake and node_valid only picks one, because it arrives late
-  // from the pin.
-  logic [9:0] read_index_next;
-  logic [9:0] allocated_idle;
-  logic [9:0] allocated_accept;
+  // so no unread entry is written over. The room is found from registers
+  // for each outcome of the read and the handshake, and the late read
+  // enable and node_valid only pick one.
+  logic [9:0] allocated;
+  logic       room_below;
+  logic       room_same;
+  logic       room_above;
   logic       room_next;
 
-  assign read_index_next  = read_index + {9'd0, read_enable | bypass};
-  assign allocated_idle   = write_index - read_index_next;
-  assign allocated_accept = allocated_idle + 10'd1;
-  assign room_next        = accept ? (allocated_accept < 10'd512) : (allocated_idle < 10'd512);
+  assign allocated  = write_index - read_index;
+  assign room_below = allocated - 10'd1 < 10'd512;
+  assign room_same  = allocated < 10'd512;
+  assign room_above = allocated + 10'd1 < 10'd512;
+
+  always_comb begin
+    case ({accept, read_enable | bypass})
+      2'b00:   room_next = room_same;
+      2'b01:   room_next = room_below;
+      2'b10:   room_next = room_above;
+      default: room_next = room_same;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin

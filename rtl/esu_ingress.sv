@@ -39,9 +39,31 @@ module esu_ingress (
   // Beat capture
   // Each entry has its own clock gate, enabled by a registered load flag
   // whether or not a beat is offered, so the pins drive the flops directly.
+  // The packed slot count is taken from the pins beside the beat, so the
+  // router gets it without the valid chain on the head mux. A slot after
+  // the first invalid one does not count.
+  logic [2:0] edge_slots;
+
+  always_comb begin
+    edge_slots = 3'd0;
+    if (edge_data[144]) begin
+      edge_slots = 3'd1;
+      if (edge_data[296]) begin
+        edge_slots = 3'd2;
+        if (edge_data[448]) begin
+          edge_slots = 3'd3;
+          if (edge_data[600]) begin
+            edge_slots = 3'd4;
+          end
+        end
+      end
+    end
+  end
+
   for (genvar i = 0; i < 2; i++) begin : g_entry
     logic         entry_clk;
     logic [607:0] beat;
+    logic [2:0]   slots;
 
     esu_clock_gate u_gate (
       .clk         (clk),
@@ -51,10 +73,12 @@ module esu_ingress (
     );
 
     always_ff @(posedge entry_clk) begin
-      beat <= edge_data;
+      beat  <= edge_data;
+      slots <= edge_slots;
     end
 
-    assign entry_data[i] = beat;
+    assign entry_data[i]  = beat;
+    assign entry_slots[i] = slots;
   end
 
   // Occupancy
@@ -94,27 +118,6 @@ module esu_ingress (
   // so that the slot count and head_valid see a light select.
   assign head_valid = entry_valid[read_select];
   assign head_data  = data_select ? entry_data[1] : entry_data[0];
-
-  // Packed slot count
-  // Each entry counts its own slots, and only the 3-bit counts pass the
-  // head mux. A slot after the first invalid one does not count.
-  for (genvar i = 0; i < 2; i++) begin : g_count
-    always_comb begin
-      entry_slots[i] = 3'd0;
-      if (entry_data[i][144]) begin
-        entry_slots[i] = 3'd1;
-        if (entry_data[i][296]) begin
-          entry_slots[i] = 3'd2;
-          if (entry_data[i][448]) begin
-            entry_slots[i] = 3'd3;
-            if (entry_data[i][600]) begin
-              entry_slots[i] = 3'd4;
-            end
-          end
-        end
-      end
-    end
-  end
 
   assign head_slots = head_valid ? entry_slots[read_select] : 3'd0;
 

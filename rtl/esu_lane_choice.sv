@@ -15,23 +15,34 @@ module esu_lane_choice (
   output logic [1:0]  lane
 );
 
-  logic low_pair_upper;
-  logic high_pair_upper;
-  logic [9:0] low_pair_min;
-  logic [9:0] high_pair_min;
-  logic high_pair_wins;
+  logic [3:0] below [4];
+  logic [3:0] wins;
 
   // Split above the threshold
   assign split = (degree[23:4] != 20'd0) | (degree[3:0] > threshold);
 
   // Smallest committed count
-  // Ties go to the lower index at both levels of the tree.
-  assign low_pair_upper  = committed[1] < committed[0];
-  assign high_pair_upper = committed[3] < committed[2];
-  assign low_pair_min    = low_pair_upper  ? committed[1] : committed[0];
-  assign high_pair_min   = high_pair_upper ? committed[3] : committed[2];
-  assign high_pair_wins  = high_pair_min < low_pair_min;
+  // All six comparisons run side by side. A lane wins when it is below
+  // every lower lane and not above any higher one, so ties go to the
+  // lower index.
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      for (int b = 0; b < 4; b++) begin
+        below[a][b] = committed[a] < committed[b];
+      end
+    end
+    for (int a = 0; a < 4; a++) begin
+      wins[a] = 1'b1;
+      for (int b = 0; b < 4; b++) begin
+        if (b < a) begin
+          wins[a] = wins[a] & below[a][b];
+        end else if (b > a) begin
+          wins[a] = wins[a] & ~below[b][a];
+        end
+      end
+    end
+  end
 
-  assign lane = high_pair_wins ? {1'b1, high_pair_upper} : {1'b0, low_pair_upper};
+  assign lane = {wins[3] | wins[2], wins[3] | wins[1]};
 
 endmodule
