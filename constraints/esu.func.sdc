@@ -1,0 +1,113 @@
+# ==========================================================================
+# esu.func.sdc  functional mode constraints of the top level
+# ==========================================================================
+# Times in ps, loads in fF.
+
+# --------------------------------------------------------------------------
+# Clocks
+# --------------------------------------------------------------------------
+
+create_clock -name clk      -period 1111 [get_ports clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# Scan off
+# Both clock muxes pass the functional clocks and every scan flop takes D.
+set_case_analysis 0 [get_ports scan_mode]
+# The scan clock is held low outside test. Its mux input is otherwise timed
+# as a gate on clk.
+set_case_analysis 0 [get_ports scan_clk]
+# The clock gates' test override is open and the chains hold.
+set_case_analysis 0 [get_ports scan_enable]
+
+# --------------------------------------------------------------------------
+# Variation
+# --------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The fakeram views are characterized at the typical corner only.
+set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# --------------------------------------------------------------------------
+# Port environment
+# --------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# South edge
+set edge_inputs [get_ports {edge_valid edge_data[*]}]
+set_input_delay  {*}$core_clock -max 722 $edge_inputs
+set_input_delay  {*}$core_clock -min 0   $edge_inputs
+set_output_delay {*}$core_clock -max 722 [get_ports edge_ready]
+set_output_delay {*}$core_clock -min 0   [get_ports edge_ready]
+
+# North edge
+set node_inputs  [get_ports {node_valid node_desc[*] result_ready}]
+set node_outputs [get_ports {node_ready result_valid result_data[*]}]
+set_input_delay  {*}$core_clock -max 500 $node_inputs
+set_input_delay  {*}$core_clock -min 0   $node_inputs
+set_output_delay {*}$core_clock -max 444 $node_outputs
+set_output_delay {*}$core_clock -min 0   $node_outputs
+
+# West edge
+set ring_inputs  [get_ports {ring_node_id[*] ring_in_valid ring_in_flit[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_flit[*]}]
+set_input_delay  {*}$ring_clock -max 2500 $ring_inputs
+set_input_delay  {*}$ring_clock -min 0    $ring_inputs
+set_output_delay {*}$ring_clock -max 2500 $ring_outputs
+set_output_delay {*}$ring_clock -min 0    $ring_outputs
+
+# Scan ports, idle in this mode
+set_input_delay  {*}$core_clock -max 500 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_clock -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max 444 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0   [get_ports {scan_out[*]}]
+
+# --------------------------------------------------------------------------
+# Resets
+# --------------------------------------------------------------------------
+
+# The delays of 0 only give the reset pins a start point. Their real bounds
+# are the maximum delays below.
+set_input_delay {*}$core_clock -max 0 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+set_input_delay {*}$ring_clock -max 0 [get_ports ring_rst_n]
+set_input_delay {*}$ring_clock -min 0 [get_ports ring_rst_n]
+
+# rst_n is asynchronous to clk. It reaches the first synchronizer stage
+# within one core period, and the output delay leaves the gates to the
+# ready and valid outputs the rest of that period.
+set_max_delay 1111 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# ring_rst_n is asynchronous to ring_clk and is bounded the same way by one
+# ring period, gate to ring_out_valid included.
+set_max_delay 5000 -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# --------------------------------------------------------------------------
+# Crossings between clk and ring_clk
+# --------------------------------------------------------------------------
+
+# The settings and status words cross under a four-phase handshake and are
+# held while the request passes a two-stage synchronizer. One core period,
+# without clock latency, keeps every word bit and request within that
+# window. A clock group would drop the bound, so only hold is cut. Scan
+# links between the domains, idle in this mode, fall under the same bound.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Status word, status request and settings acknowledge, bounded likewise
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,0 +1,67 @@
+# ==========================================================================
+# esu.shift.sdc  scan shift constraints of the top level
+# ==========================================================================
+# Times in ps, loads in fF.
+
+# --------------------------------------------------------------------------
+# Clock
+# --------------------------------------------------------------------------
+
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# Shift
+# Both clock muxes pass scan_clk, so clk and ring_clk reach no register.
+set_case_analysis 1 [get_ports scan_mode]
+# Every scan flop takes SI and the clock gates are held open.
+set_case_analysis 1 [get_ports scan_enable]
+# The functional clocks are stopped while the chains shift. Their mux inputs
+# would otherwise be timed as gates on scan_clk.
+set_case_analysis 0 [get_ports {clk ring_clk}]
+
+# --------------------------------------------------------------------------
+# Variation
+# --------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The fakeram views are characterized at the typical corner only.
+set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# --------------------------------------------------------------------------
+# Ports
+# --------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set scan_clock [at_mean_arrival scan_clk]
+
+set data_inputs [get_ports {edge_valid edge_data[*] node_valid node_desc[*] result_ready
+                            ring_node_id[*] ring_in_valid ring_in_flit[*] scan_in[*]}]
+set_input_delay  {*}$scan_clock -max 5000 $data_inputs
+set_input_delay  {*}$scan_clock -min 0    $data_inputs
+set_output_delay {*}$scan_clock -max 5000 [all_outputs]
+set_output_delay {*}$scan_clock -min 0    [all_outputs]
+
+# --------------------------------------------------------------------------
+# Resets
+# --------------------------------------------------------------------------
+
+# The delays of 0 only give the reset pins a start point. Their bounds are
+# the maximum delays below.
+set reset_inputs [get_ports {rst_n ring_rst_n}]
+set_input_delay {*}$scan_clock -max 0 $reset_inputs
+set_input_delay {*}$scan_clock -min 0 $reset_inputs
+
+# Both resets are asynchronous to scan_clk. One shift period covers the
+# synchronizers' first stages and, after the 5 ns output delay, the gates
+# to the ready and valid outputs.
+set_max_delay 10000 -from $reset_inputs
+set_false_path -hold -from $reset_inputs

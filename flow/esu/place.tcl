@@ -1,0 +1,41 @@
+# ==========================================================================
+# place.tcl  top timing-driven placement, repair and legalization
+# ==========================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+open_top_stage $build_dir/3_2_scan_stitch.odb
+if {[read_checked_sdc $func_sdc]} { error "functional constraints name objects that do not exist" }
+set_platform_rc
+set_routing_layers -signal $routing_layers -clock $routing_layers
+
+# SLVT is held back for timing repair after the clock tree.
+set_dont_use [concat $dont_use_cells $slvt_cells]
+
+# --------------------------------------------------------------------------
+# Global placement
+# --------------------------------------------------------------------------
+
+# The scan order came from the first placement, so this one goes on from it.
+global_placement -timing_driven -incremental -density $place_density
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+repair_design
+
+# Long wires to the far lanes and to the north pins are buffered against
+# their budgets here, before the clock tree.
+repair_timing -setup -setup_margin 0 -max_utilization 70
+
+# --------------------------------------------------------------------------
+# Legalization
+# --------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+
+save_stage $build_dir/3_place.odb

@@ -1,0 +1,136 @@
+# ==========================================================================
+# settings.tcl  top layout settings by stage
+# ==========================================================================
+
+source [file join [file dirname [info script]] .. common stage.tcl]
+
+set design_name  esu
+set build_dir    build/esu
+if {[info exists ::env(ESU_BUILD_DIR)]} { set build_dir $::env(ESU_BUILD_DIR) }
+set lane_dir     $build_dir/lane
+set func_sdc     constraints/esu.func.sdc
+set shift_sdc    constraints/esu.shift.sdc
+
+# Fixed so that every run places and repairs the same way
+set_thread_count 4
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+set target_utilization  0.52
+set width_over_height   2.0
+set core_margin         2.16
+set south_band          35.0
+set channel_max         12.0
+set macro_halo          2.16
+set merge_ram           fakeram7_64x256
+set queue_ram           fakeram_256x64
+set merge_gap           24.0
+set queue_offset        24.0
+set queue_gap           16.0
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+
+set south_span          120.0
+set pin_layers_h        M4
+set pin_layers_v        M5
+
+# --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+
+set tap_distance        25
+set m5_pitch            5.4
+set m6_pitch            10.8
+set m7_pitch            21.6
+set sram_m5_pitch       2.7
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+set scan_enable_port    scan_enable
+set scan_in_ports       {}
+set scan_out_ports      {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend scan_in_ports  "scan_in\[$chain\]"
+  lappend scan_out_ports "scan_out\[$chain\]"
+}
+set scan_avoid_last     {*first_stage*}
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+set routing_layers      M2-M7
+set place_density       0.60
+set ingress_reach       18.0
+set ingress_cells       u_ingress.*
+
+# --------------------------------------------------------------------------
+# Views and helpers
+# --------------------------------------------------------------------------
+
+# Until the lane has views of its own, an abstract built from its outline
+# and port budgets stands in for it.
+proc read_lane_views {} {
+  global lane_dir
+  read_lef $lane_dir/esu_lane.lef
+  read_liberty $lane_dir/esu_lane.lib
+}
+
+proc open_top_stage {path} {
+  read_libraries
+  read_lane_views
+  read_db $path
+}
+
+proc to_dbu {microns} {
+  expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc to_microns {units} {
+  expr {double($units) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# Pins by edge: the south pins around the centre under the ingress register,
+# the north pins east of the descriptor queue SRAMs over the normalizer and
+# result register, and the ring pins on the west edge of the north band.
+proc place_top_pins {} {
+  global south_span queue_ram pin_layers_h pin_layers_v
+  set die [[ord::get_db_block] getDieArea]
+  set die_width  [to_microns [$die xMax]]
+  set die_height [to_microns [$die yMax]]
+  set centre     [expr {$die_width / 2}]
+
+  set queue_east 0.0
+  foreach inst [instances_of $queue_ram] {
+    set queue_east [expr {max($queue_east, [to_microns [[$inst getBBox] xMax]])}]
+  }
+  set lane_top 0.0
+  foreach inst [instances_of esu_lane] {
+    set lane_top [expr {max($lane_top, [to_microns [[$inst getBBox] yMax]])}]
+  }
+
+  set south [format "bottom:%.3f-%.3f" [expr {$centre - $south_span / 2}] [expr {$centre + $south_span / 2}]]
+  set north [format "top:%.3f-%.3f" [expr {$queue_east + 6.0}] [expr {$die_width - 10.0}]]
+  set west  [format "left:%.3f-%.3f" [expr {$lane_top + 4.0}] [expr {$die_height - 4.0}]]
+  puts "pins: south $south, north $north, west $west"
+
+  set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_* edge_*}] -region $south
+  set_io_pin_constraint -pin_names [get_ports {node_* result_*}]        -region $north
+  set_io_pin_constraint -pin_names [get_ports {ring_*}]                 -region $west
+  place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -min_distance 2 -min_distance_in_tracks
+}
+
+# Instances of one master, in name order
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
+  }
+  lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
