@@ -38,22 +38,68 @@ module esu_merge (
   // Intake registers
   // ========================================================================
 
+  logic         offered [4];
+  logic         loading [4];
+  logic         intake_kept [4];
+  logic         intake_full [4];
   logic         intake_valid [4];
   logic         intake_claimed [4];
   logic [5:0]   intake_tag [4];
   logic         intake_split [4];
   logic [295:0] intake_data [4];
-  logic         intake_capture [4];
   logic         intake_consumed [4];
   logic         intake_release [4];
 
-  // Ready depends only on the intake flag and on the engine taking that
-  // intake this cycle, never on part_valid or on the store port. An intake
-  // that is written to the store or bypassed is free one cycle later.
+  logic         consume_waiting [4];
+  logic         consume_late [4];
+  logic         stall_predicted;
+  logic         write_win [4];
+  logic         write_grant;
+  logic [1:0]   write_lane;
+
+  // Intake state
+  // part_valid arrives late from the far lanes, so it only goes into a
+  // register. An intake bank therefore loads in every cycle in which it is
+  // ready, offered or not, and holds a partial from the next cycle on if
+  // the lane offered one. An intake written to the store in this cycle
+  // counts as empty already.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      part_ready[k]     = ~intake_valid[k] | intake_consumed[k];
-      intake_capture[k] = part_valid[k] & part_ready[k];
+      intake_full[k]  = intake_kept[k] | (offered[k] & loading[k]);
+      intake_valid[k] = intake_full[k] & ~write_win[k];
+    end
+  end
+
+  // The offer register has no reset, to keep the reset gate off the late
+  // input. It only counts together with registers that reset low.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      offered[k] <= part_valid[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        loading[k] <= 1'b0;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        loading[k] <= part_ready[k];
+      end
+    end
+  end
+
+  // part_ready is a few gates after registers and never waits for
+  // result_ready, because it crosses the top to the far lanes. The intake
+  // of a segment in the select stage is freed unless the engine stalled in
+  // the last cycle with its output full. If the engine stalls after all,
+  // the select stage works from its held copy of the word. If it moves
+  // instead, the intake is freed one cycle late.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      intake_consumed[k] = consume_waiting[k] & (consume_late[k] | ~stall_predicted);
+      part_ready[k]      = ~intake_valid[k] | intake_consumed[k];
     end
   end
 
@@ -65,7 +111,7 @@ module esu_merge (
 
     esu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (intake_capture[k]),
+      .enable      (part_ready[k]),
       .scan_enable (scan_enable),
       .gated_clk   (intake_clk)
     );
@@ -95,6 +141,15 @@ module esu_merge (
   logic [7:0]   entry_max [64];
   logic [5:0]   free_pointer;
 
+  // Intake written in this cycle
+  logic [5:0]   write_tag;
+  logic [7:0]   write_max;
+  logic [287:0] intake_word;
+
+  assign write_tag   = intake_tag[write_lane];
+  assign write_max   = intake_data[write_lane][7:0];
+  assign intake_word = intake_data[write_lane][295:8];
+
   // ========================================================================
   // Head node
   // ========================================================================
@@ -107,12 +162,14 @@ module esu_merge (
   logic [3:0]   head_lanes;
   logic [23:0]  head_id;
   logic [5:0]   slot_entry [4];
+  logic         whole_held [4];
+  logic         split_held [4];
   logic         slot_stored [4];
   logic         whole_match [4];
   logic         split_match [4];
   logic         slot_present [4];
   logic [7:0]   slot_max [4];
-  logic         whole_in_intake;
+  logic         whole_present;
   logic [1:0]   whole_lane;
   logic         head_whole_ready;
   logic         head_split_ready;
@@ -127,17 +184,32 @@ module esu_merge (
 
   // Segment locations
   // A split partial can carry entry head + k only if its node starts at the
-  // head, so the intake matches need no lookup of the head's split flag.
+  // head, and a whole partial only the head itself, so each intake is
+  // compared with one entry. An intake written to the store in this cycle
+  // is marked stored in the table only at its end, so its entry counts as
+  // stored here. The head is ready whichever of the two holds the segment.
+  assign head = slot_entry[0];
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      slot_entry[k]   = head + 6'(k);
-      slot_stored[k]  = entry_stored[slot_entry[k]];
-      whole_match[k]  = intake_valid[k] & ~intake_claimed[k] & ~intake_split[k]
+      whole_held[k]   = intake_full[k] & ~intake_claimed[k] & ~intake_split[k]
                       & (intake_tag[k] == head);
-      split_match[k]  = intake_valid[k] & ~intake_claimed[k] & intake_split[k]
+      split_held[k]   = intake_full[k] & ~intake_claimed[k] & intake_split[k]
                       & (intake_tag[k] == slot_entry[k]);
-      slot_present[k] = ~head_lanes[k] | slot_stored[k] | split_match[k];
-      slot_max[k]     = split_match[k] ? intake_data[k][7:0] : entry_max[slot_entry[k]];
+      whole_match[k]  = whole_held[k] & ~write_win[k];
+      split_match[k]  = split_held[k] & ~write_win[k];
+      slot_present[k] = ~head_lanes[k] | entry_stored[slot_entry[k]] | split_held[k];
+      slot_max[k]     = split_held[k] ? intake_data[k][7:0] : entry_max[slot_entry[k]];
+    end
+  end
+
+  always_comb begin
+    slot_stored[0] = entry_stored[head] | (split_held[0] & write_win[0]);
+    for (int k = 0; k < 4; k++) begin
+      slot_stored[0] = slot_stored[0] | (whole_held[k] & write_win[k]);
+    end
+    for (int k = 1; k < 4; k++) begin
+      slot_stored[k] = entry_stored[slot_entry[k]] | (split_held[k] & write_win[k]);
     end
   end
 
@@ -150,9 +222,8 @@ module esu_merge (
     end
   end
 
-  assign whole_in_intake  = whole_match[0] | whole_match[1] | whole_match[2] | whole_match[3];
-  assign head_whole_ready = head_open & ~head_split & ~head_empty
-                          & (slot_stored[0] | whole_in_intake);
+  assign whole_present    = entry_stored[head] | whole_held[0] | whole_held[1] | whole_held[2] | whole_held[3];
+  assign head_whole_ready = head_open & ~head_split & ~head_empty & whole_present;
   assign head_split_ready = head_open & head_split & head_ended
                           & slot_present[0] & slot_present[1]
                           & slot_present[2] & slot_present[3];
@@ -175,7 +246,6 @@ module esu_merge (
   logic         issue_free;
   logic         load;
   logic         advance;
-  logic [5:0]   advance_count;
 
   // The engine holds all its stages while its output is not taken. Reads
   // already requested still land, and the select stage keeps a copy.
@@ -190,7 +260,6 @@ module esu_merge (
   assign direct_take   = (direct_empty | direct_bypass) & norm_ready;
   assign load          = head_ready & ~direct_empty & ~direct_bypass & issue_free;
   assign advance       = direct_take | load;
-  assign advance_count = (load & head_split) ? 6'd4 : 6'd1;
 
   // ========================================================================
   // Issue stage
@@ -277,37 +346,38 @@ module esu_merge (
   end
 
   // ========================================================================
-  // Final maximum and shifts
+  // Final maximum
   // ========================================================================
 
-  // The maxima are captured at load and the shifts formed at issue, to keep
-  // the table lookups and the subtraction in separate cycles.
+  // The maxima are captured at load, the final maximum is formed at issue
+  // and the shift at access, to keep the table lookups, the comparisons and
+  // the subtraction in separate cycles.
   logic [7:0]   pair_max [2];
   logic [7:0]   node_max;
-  logic [8:0]   max_distance;
-  logic [4:0]   op_shift;
 
   function automatic logic [7:0] signed_max(input logic [7:0] a, input logic [7:0] b);
     return ($signed(a) > $signed(b)) ? a : b;
   endfunction
 
-  assign pair_max[0]  = signed_max(issue_max[0], issue_max[1]);
-  assign pair_max[1]  = signed_max(issue_max[2], issue_max[3]);
-  assign node_max     = signed_max(pair_max[0], pair_max[1]);
-  assign max_distance = {node_max[7], node_max} - {issue_max[op_slot][7], issue_max[op_slot]};
-  assign op_shift     = (max_distance > 9'd31) ? 5'd31 : max_distance[4:0];
+  assign pair_max[0] = signed_max(issue_max[0], issue_max[1]);
+  assign pair_max[1] = signed_max(issue_max[2], issue_max[3]);
+  assign node_max    = signed_max(pair_max[0], pair_max[1]);
 
   // ========================================================================
   // Segment store port
   // ========================================================================
 
-  logic         write_want [4];
+  logic         write_allowed [4];
   logic [1:0]   write_priority;
-  logic [1:0]   write_lane;
-  logic         write_found;
-  logic         write_grant;
+  logic         buffer_valid;
+  logic [5:0]   buffer_tag;
+  logic [287:0] buffer_word;
+  logic         buffer_load;
+  logic         forward_hit;
+  logic         store_write;
   logic         store_enable;
   logic [5:0]   store_address;
+  logic [287:0] store_word;
   logic [255:0] store_low_data;
   logic [255:0] store_high_data;
   logic [255:0] read_low_data;
@@ -320,57 +390,118 @@ module esu_merge (
   // head still waits for others, so that its lane can go on.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      write_want[k] = intake_valid[k]
-                    & ~intake_claimed[k]
-                    & part_valid[k]
-                    & (~(whole_match[k] | split_match[k]) | ~head_ready);
+      write_allowed[k] = intake_valid[k]
+                       & ~intake_claimed[k]
+                       & (~(whole_match[k] | split_match[k]) | ~head_ready);
     end
   end
 
-  // Round-robin lane choice
-  always_comb begin
-    write_found = 1'b0;
-    write_lane  = write_priority;
-    for (int n = 0; n < 4; n++) begin
-      if (!write_found && write_want[2'(write_priority + 2'(n))]) begin
-        write_found = 1'b1;
-        write_lane  = 2'(write_priority + 2'(n));
-      end
-    end
-  end
+  // Writes for the offers of the last cycle
+  // The write that an offer asks for is decided one cycle later, from the
+  // state of the cycle of the offer, and its effects on the intake and the
+  // entry table are applied as if it had been decided then. The round-robin
+  // order is registered as a mask of the lanes ahead of each lane, so that
+  // the choice, and part_ready behind it, are two gates after the offers.
+  logic [1:0]   priority_next;
+  logic         write_first [4];
+  logic [3:0]   write_ahead [4];
 
-  assign write_grant     = write_found & ~read_grant;
-  assign store_enable    = read_grant | write_grant;
-  assign store_address   = read_grant ? issue_address[op_slot] : intake_tag[write_lane];
-  assign store_low_data  = intake_data[write_lane][255:0];
-  assign store_high_data = {216'd0, intake_data[write_lane][295:256]};
-
-  // Entry written
-  // Each lane decodes its own tag from registers, so the late grant only
-  // selects among four decodes on its way to the maximum gates.
-  logic [63:0]  write_entry;
-
-  always_comb begin
-    write_entry = 64'd0;
-    for (int k = 0; k < 4; k++) begin
-      if (write_grant && write_lane == 2'(k)) begin
-        write_entry = write_entry | (64'd1 << intake_tag[k]);
-      end
-    end
-  end
+  assign priority_next = write_grant ? write_lane + 2'd1 : write_priority;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       write_priority <= 2'd0;
+      for (int k = 0; k < 4; k++) begin
+        write_first[k] <= 1'b0;
+        write_ahead[k] <= 4'd0;
+      end
+    end else begin
+      write_priority <= priority_next;
+      for (int k = 0; k < 4; k++) begin
+        write_first[k] <= write_allowed[k] & ~read_grant;
+        for (int j = 0; j < 4; j++) begin
+          write_ahead[k][j] <= write_allowed[j] & (2'(j - priority_next) < 2'(k - priority_next));
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      write_win[k] = offered[k] & write_first[k];
+      for (int j = 0; j < 4; j++) begin
+        write_win[k] = write_win[k] & ~(offered[j] & write_ahead[k][j]);
+      end
+    end
+  end
+
+  assign write_grant = write_win[0] | write_win[1] | write_win[2] | write_win[3];
+  assign write_lane  = {write_win[2] | write_win[3], write_win[1] | write_win[3]};
+
+  // Write buffer
+  // A read takes the port first. A write that meets one is parked here and
+  // written at the next free cycle. A free cycle always comes between two
+  // such parks, so one entry is enough. A read of a parked entry is served
+  // from the buffer.
+  assign buffer_load = write_grant & read_grant;
+  assign forward_hit = buffer_valid & (buffer_tag == issue_address[op_slot]);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      buffer_valid <= 1'b0;
+    end else if (buffer_load) begin
+      buffer_valid <= 1'b1;
+    end else if (!read_grant && !write_grant) begin
+      buffer_valid <= 1'b0;
+    end
+  end
+
+  logic         buffer_clk;
+
+  esu_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    buffer_tag  <= write_tag;
+    buffer_word <= intake_word;
+  end
+
+  // Port
+  // The maximum byte of a stored partial is kept in registers only.
+  assign store_write     = ~read_grant & (write_grant | buffer_valid);
+  assign store_enable    = read_grant | write_grant | buffer_valid;
+  assign store_word      = write_grant ? intake_word : buffer_word;
+  assign store_low_data  = {store_word[247:0], 8'd0};
+  assign store_high_data = {216'd0, store_word[287:248]};
+
+  always_comb begin
+    if (read_grant) begin
+      store_address = issue_address[op_slot];
     end else if (write_grant) begin
-      write_priority <= write_lane + 2'd1;
+      store_address = write_tag;
+    end else begin
+      store_address = buffer_tag;
+    end
+  end
+
+  // Entry written
+  logic [63:0]  write_entry;
+
+  always_comb begin
+    write_entry = 64'd0;
+    if (write_grant) begin
+      write_entry[write_tag] = 1'b1;
     end
   end
 
   esu_sram_64x256 u_store_low (
     .clk        (clk),
     .enable     (store_enable),
-    .write      (write_grant),
+    .write      (store_write),
     .address    (store_address),
     .write_data (store_low_data),
     .read_data  (read_low_data)
@@ -379,7 +510,7 @@ module esu_merge (
   esu_sram_64x256 u_store_high (
     .clk        (clk),
     .enable     (store_enable),
-    .write      (write_grant),
+    .write      (store_write),
     .address    (store_address),
     .write_data (store_high_data),
     .read_data  (read_high_data)
@@ -399,13 +530,18 @@ module esu_merge (
 
   // Access stage
   logic         access_from_memory;
+  logic         access_forward;
   logic         access_empty;
   logic [1:0]   access_lane;
-  logic [4:0]   access_shift;
+  logic [7:0]   access_own_max;
+  logic [7:0]   access_node_max;
   logic         access_first;
   logic         access_last;
   logic [23:0]  access_id;
   logic         access_split;
+  logic         access_move;
+
+  assign access_move = access_valid & ~engine_stall;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -426,14 +562,23 @@ module esu_merge (
 
   always_ff @(posedge access_clk) begin
     access_from_memory <= issue_from_memory[op_slot];
+    access_forward     <= issue_from_memory[op_slot] & forward_hit;
     access_empty       <= issue_empty;
     access_lane        <= issue_lane[op_slot];
-    access_shift       <= op_shift;
+    access_own_max     <= issue_max[op_slot];
+    access_node_max    <= node_max;
     access_first       <= issue_first;
     access_last        <= op_last;
     access_id          <= issue_id;
     access_split       <= issue_split;
   end
+
+  // Shift to the final maximum
+  logic [8:0]   max_distance;
+  logic [4:0]   access_shift;
+
+  assign max_distance = {access_node_max[7], access_node_max} - {access_own_max[7], access_own_max};
+  assign access_shift = (max_distance > 9'd31) ? 5'd31 : max_distance[4:0];
 
   // Select stage
   logic         select_from_memory;
@@ -448,6 +593,8 @@ module esu_merge (
   logic [287:0] held_word;
   logic [287:0] select_word;
   logic         select_move;
+  logic         held_forward;
+  logic         held_capture;
 
   assign select_move = select_valid & ~engine_stall;
 
@@ -463,7 +610,7 @@ module esu_merge (
 
   esu_clock_gate u_select_gate (
     .clk         (clk),
-    .enable      (access_valid & ~engine_stall),
+    .enable      (access_move),
     .scan_enable (scan_enable),
     .gated_clk   (select_clk)
   );
@@ -479,14 +626,20 @@ module esu_merge (
     select_split       <= access_split;
   end
 
-  // The read behind this one lands in the wrapper register during a stall,
-  // so the word of a held memory segment is copied aside first.
+  // Held word
+  // A stalled select stage copies its word aside, because the read behind
+  // it lands in the wrapper register and its intake may already be refilled.
+  // A word read from the write buffer is copied on entry instead, because
+  // the buffer may be refilled before the select stage moves on.
+  assign held_forward = access_move & access_forward;
+  assign held_capture = engine_stall & select_valid & ~select_held;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       select_held <= 1'b0;
     end else if (!engine_stall) begin
-      select_held <= 1'b0;
-    end else if (select_valid && select_from_memory) begin
+      select_held <= held_forward;
+    end else if (select_valid) begin
       select_held <= 1'b1;
     end
   end
@@ -495,32 +648,31 @@ module esu_merge (
 
   esu_clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (engine_stall & select_valid & select_from_memory & ~select_held),
+    .enable      (held_forward | held_capture),
     .scan_enable (scan_enable),
     .gated_clk   (held_clk)
   );
 
   always_ff @(posedge held_clk) begin
-    held_word <= read_word;
+    held_word <= held_forward ? buffer_word : select_word;
   end
 
   always_comb begin
-    if (!select_from_memory) begin
-      select_word = intake_data[select_lane][295:8];
-    end else if (select_held) begin
+    if (select_held) begin
       select_word = held_word;
-    end else begin
+    end else if (select_from_memory) begin
       select_word = read_word;
+    end else begin
+      select_word = intake_data[select_lane][295:8];
     end
   end
 
-  // Coarse shift, in steps of four
+  // Full shift into the add register
   logic         add_first;
   logic         add_last;
   logic         add_empty;
   logic [23:0]  add_id;
   logic         add_split;
-  logic [1:0]   add_shift;
   logic [31:0]  add_term [9];
 
   always_ff @(posedge clk) begin
@@ -546,14 +698,12 @@ module esu_merge (
     add_empty <= select_empty;
     add_id    <= select_id;
     add_split <= select_split;
-    add_shift <= select_shift[1:0];
     for (int i = 0; i < 9; i++) begin
-      add_term[i] <= $signed(select_word[32*i +: 32]) >>> {select_shift[4:2], 2'd0};
+      add_term[i] <= $signed(select_word[32*i +: 32]) >>> select_shift;
     end
   end
 
-  // Fine shift and exact sum
-  logic [31:0]  shifted_term [9];
+  // Exact sum
   logic [33:0]  sum [9];
   logic [33:0]  accumulator [9];
   logic [33:0]  out_sum [9];
@@ -567,9 +717,7 @@ module esu_merge (
 
   always_comb begin
     for (int i = 0; i < 9; i++) begin
-      shifted_term[i] = $signed(add_term[i]) >>> add_shift;
-      sum[i]          = (add_first ? 34'd0 : accumulator[i])
-                      + {{2{shifted_term[i][31]}}, shifted_term[i]};
+      sum[i] = (add_first ? 34'd0 : accumulator[i]) + {{2{add_term[i][31]}}, add_term[i]};
     end
   end
 
@@ -610,13 +758,15 @@ module esu_merge (
   assign out_take = out_valid & norm_ready;
 
   // Output register
+  logic         out_valid_next;
+
+  assign out_valid_next = (add_move & add_last) | (out_valid & ~out_take);
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       out_valid <= 1'b0;
-    end else if (add_move && add_last) begin
-      out_valid <= 1'b1;
-    end else if (out_take) begin
-      out_valid <= 1'b0;
+    end else begin
+      out_valid <= out_valid_next;
     end
   end
 
@@ -634,17 +784,20 @@ module esu_merge (
   endfunction
 
   // Output register first, then the direct paths
+  // At most one intake holds the head's whole partial, so the bypass word
+  // is an OR of the four intakes under their match flags.
   always_comb begin
     norm_valid   = out_valid | direct_empty | direct_bypass;
     norm_id      = out_valid ? out_id : head_id;
     norm_empty   = out_valid ? out_empty : direct_empty;
     norm_entries = (out_valid && out_split) ? 3'd4 : 3'd1;
     for (int i = 0; i < 9; i++) begin
-      if (out_valid) begin
-        norm_sum[32*i +: 32] = saturate(out_sum[i]);
-      end else begin
-        norm_sum[32*i +: 32] = intake_data[whole_lane][32*i+8 +: 32];
+      logic [31:0] direct_word;
+      direct_word = 32'd0;
+      for (int k = 0; k < 4; k++) begin
+        direct_word = direct_word | ({32{whole_match[k]}} & intake_data[k][32*i+8 +: 32]);
       end
+      norm_sum[32*i +: 32] = out_valid ? saturate(out_sum[i]) : direct_word;
     end
   end
 
@@ -655,26 +808,58 @@ module esu_merge (
   // Intake flags
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      intake_consumed[k] = select_move & ~select_from_memory & ~select_empty & (select_lane == 2'(k));
-      intake_release[k]  = intake_consumed[k]
-                         | (write_grant & (write_lane == 2'(k)))
-                         | (direct_take & direct_bypass & (whole_lane == 2'(k)));
+      intake_release[k] = intake_consumed[k]
+                        | write_win[k]
+                        | (direct_take & direct_bypass & (whole_lane == 2'(k)));
+    end
+  end
+
+  // Intake segments in the select stage
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      stall_predicted <= 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        consume_waiting[k] <= 1'b0;
+        consume_late[k]    <= 1'b0;
+      end
+    end else begin
+      stall_predicted <= out_valid_next & ~norm_ready;
+      for (int k = 0; k < 4; k++) begin
+        if (access_move && !access_from_memory && !access_empty && access_lane == 2'(k)) begin
+          consume_waiting[k] <= 1'b1;
+          consume_late[k]    <= 1'b0;
+        end else if (intake_consumed[k]) begin
+          consume_waiting[k] <= 1'b0;
+          consume_late[k]    <= 1'b0;
+        end else if (consume_waiting[k] && select_move) begin
+          consume_late[k]    <= 1'b1;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       for (int k = 0; k < 4; k++) begin
-        intake_valid[k]   <= 1'b0;
+        intake_kept[k] <= 1'b0;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        intake_kept[k] <= intake_valid[k] & ~intake_release[k];
+      end
+    end
+  end
+
+  // An intake is only refilled once its claim has been dropped, so the
+  // claim flag needs no term of the late part_valid.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      for (int k = 0; k < 4; k++) begin
         intake_claimed[k] <= 1'b0;
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
-        if (intake_capture[k]) begin
-          intake_valid[k]   <= 1'b1;
-          intake_claimed[k] <= 1'b0;
-        end else if (intake_release[k]) begin
-          intake_valid[k]   <= 1'b0;
+        if (intake_release[k]) begin
           intake_claimed[k] <= 1'b0;
         end else if (load && (head_split ? split_match[k] & head_lanes[k] : whole_match[k])) begin
           intake_claimed[k] <= 1'b1;
@@ -727,7 +912,7 @@ module esu_merge (
     end
 
     always_ff @(posedge max_clk) begin
-      maximum <= intake_data[write_lane][7:0];
+      maximum <= write_max;
     end
 
     assign entry_split[i] = split;
@@ -737,19 +922,32 @@ module esu_merge (
     assign entry_max[i]   = maximum;
   end
 
+  // Head entries
+  // The four entries from the head on are kept in registers, so that the
+  // table lookups start from a register and not from an adder.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!core_rst_n) begin
+        slot_entry[k] <= 6'(k);
+      end else if (load && head_split) begin
+        slot_entry[k] <= slot_entry[k] + 6'd4;
+      end else if (advance) begin
+        slot_entry[k] <= slot_entry[k] + 6'd1;
+      end
+    end
+  end
+
   // Flags drop in two places. The open flag drops at release, so the head
   // never sees a released node again. The end and stored flags stay until
   // the result is delivered and the entries are freed, as in the balancer.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      head         <= 6'd0;
       free_pointer <= 6'd0;
       entry_open   <= 64'd0;
       entry_ended  <= 64'd0;
       entry_stored <= 64'd0;
     end else begin
       if (advance) begin
-        head             <= head + advance_count;
         entry_open[head] <= 1'b0;
       end
       if (free_valid) begin
@@ -768,7 +966,7 @@ module esu_merge (
         entry_ended[end_tag] <= 1'b1;
       end
       if (write_grant) begin
-        entry_stored[intake_tag[write_lane]] <= 1'b1;
+        entry_stored[write_tag] <= 1'b1;
       end
     end
   end

@@ -591,6 +591,10 @@ module esu_back_tb;
         $error("merge output overwritten");
         errors++;
       end
+      if (u_merge.buffer_load && u_merge.buffer_valid) begin
+        $error("write buffer overrun");
+        errors++;
+      end
     end
   end
 
@@ -606,6 +610,10 @@ module esu_back_tb;
   longint cover_writes;
   longint cover_held;
   longint cover_stall;
+  longint cover_parked;
+  longint cover_forwarded;
+  longint cover_freed_early;
+  longint cover_freed_late;
   longint cover_lanes [5];
 
   always @(posedge clk) begin
@@ -619,6 +627,12 @@ module esu_back_tb;
       cover_stall        += longint'(u_merge.engine_stall);
       cover_held         += longint'(u_merge.engine_stall && u_merge.select_valid
                                      && u_merge.select_from_memory && !u_merge.select_held);
+      cover_parked       += longint'(u_merge.buffer_load);
+      cover_forwarded    += longint'(u_merge.held_forward);
+      for (int k = 0; k < 4; k++) begin
+        cover_freed_early += longint'(u_merge.intake_consumed[k] && u_merge.engine_stall);
+        cover_freed_late  += longint'(u_merge.intake_consumed[k] && u_merge.consume_late[k]);
+      end
       if (u_merge.load && u_merge.head_split) begin
         cover_lanes[$countones(u_merge.head_lanes)]++;
       end
@@ -798,6 +812,10 @@ module esu_back_tb;
     cover_writes       = 0;
     cover_held         = 0;
     cover_stall        = 0;
+    cover_parked       = 0;
+    cover_forwarded    = 0;
+    cover_freed_early  = 0;
+    cover_freed_late   = 0;
     result_ready       = 1'b0;
     for (int n = 0; n < 5; n++) begin
       cover_lanes[n] = 0;
@@ -844,6 +862,10 @@ module esu_back_tb;
     report_cover("store_writes", cover_writes);
     report_cover("engine_stall_cycles", cover_stall);
     report_cover("read_word_held", cover_held);
+    report_cover("write_parked", cover_parked);
+    report_cover("parked_word_read", cover_forwarded);
+    report_cover("intake_freed_in_stall", cover_freed_early);
+    report_cover("intake_freed_late", cover_freed_late);
     for (int n = 1; n <= 4; n++) begin
       report_cover($sformatf("split_lanes_%0d", n), cover_lanes[n]);
     end
