@@ -31,6 +31,11 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
+# The top's segment store, needed only by the bench, which runs the whole top
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
 # --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------

@@ -1,0 +1,46 @@
+# ==========================================================================
+# ci.mk  continuous integration steps
+# ==========================================================================
+
+SIGNOFF   := signoff
+CI_JOBS   ?= 8
+CI_OUT    := build/signoff
+
+.PHONY: ci-function ci-lane-function early-lane early-esu ci-own
+
+# ------------------------------------------------------------------------
+# Function: bench, coverage and mutants
+# ------------------------------------------------------------------------
+
+# The top's bench tests the lanes where they stand, so mutants and coverage
+# of every unit come from the top's run.
+ci-function:
+	$(SIGNOFF) run signoff/esu.toml --only lock,design,bench,coverage,mutants \
+	  -j $(CI_JOBS) --out $(CI_OUT)/ci_function
+
+ci-lane-function:
+	$(SIGNOFF) run signoff/esu_lane.toml --only lock,design,bench \
+	  -j 4 --out $(CI_OUT)/ci_lane_function
+
+# ------------------------------------------------------------------------
+# Constraints and taps before routing
+# ------------------------------------------------------------------------
+
+early-lane: ci-lane
+	$(SIGNOFF) run signoff/esu_lane.toml --early $(LANE_DIR)/3_place.def \
+	  -j 4 --out $(CI_OUT)/ci_lane_early
+
+early-esu: synth-esu
+	$(SIGNOFF) run signoff/esu.toml --early $(ESU_DIR)/1_synth.v \
+	  -j 4 --out $(CI_OUT)/ci_esu_early
+
+# ------------------------------------------------------------------------
+# Own checks on the RTL
+# ------------------------------------------------------------------------
+
+ci-own:
+	bash scripts/trace_compare.sh
+	bash tests/cases/trace_negative.sh
+	bash scripts/reset_x_check.sh
+	bash tests/cases/reset_x_negative.sh
+	bash tests/model_check.sh
