@@ -22,6 +22,49 @@ name = "shift"
 sdc  = ["constraints/esu_lane.shift.sdc"]
 
 # --------------------------------------------------------------------------
+# Port budgets at the lane's boundary
+# --------------------------------------------------------------------------
+
+# The top drives part_ready and rst_n from registers; the beat and settings
+# inputs come through the router and go straight into input registers here,
+# so they may arrive late. Outputs leave lane registers.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.667]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "beat_*"
+modes = ["func"]
+input_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "beat_*"
+modes = ["shift"]
+input_ns = [0.0, 8.1]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 8.1]
+
+# --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
 
