@@ -1,0 +1,123 @@
+# ==========================================================================
+# checks.mk  scan shift, flat timing and layout measures
+# ==========================================================================
+
+CHECKS_DIR     := build/checks
+CHECKS_TIMEOUT := 1800
+SIGNOFF_DIR    := build/signoff
+
+# ------------------------------------------------------------------------
+# Layouts under check
+# ------------------------------------------------------------------------
+
+# Routed layouts are checked once they exist, placed ones until then. A
+# placed top was built on the lane abstract, a routed one on the lane views.
+LANE_CHECK_DEF      := $(firstword $(wildcard build/esu_lane/6_final.def) build/esu_lane/3_place.def)
+ESU_CHECK_DEF       := $(firstword $(wildcard build/esu/6_final.def) build/esu/3_place.def)
+ESU_CHECK_LANE_LEF  := $(if $(wildcard build/esu/6_final.def),build/esu_lane/views/esu_lane.lef,build/esu/lane/esu_lane.lef)
+
+EXPORT_SCRIPT := scripts/export_level.tcl
+EXPORT_INPUTS := $(EXPORT_SCRIPT) flow/common/stage.tcl flow/common/platform.tcl
+
+$(CHECKS_DIR)/lane/esu_lane.v $(CHECKS_DIR)/lane/esu_lane.chains $(CHECKS_DIR)/lane/esu_lane.estimated.spef &: \
+    $(LANE_CHECK_DEF) $(EXPORT_INPUTS)
+	$(call timed_step,$(CHECKS_DIR),export_lane,EXPORT_DEF=$(LANE_CHECK_DEF) EXPORT_DIR=$(CHECKS_DIR)/lane \
+	  timeout $(CHECKS_TIMEOUT) $(call run_layout,$(EXPORT_SCRIPT)))
+
+$(CHECKS_DIR)/esu/esu.v $(CHECKS_DIR)/esu/esu.chains $(CHECKS_DIR)/esu/esu.estimated.spef &: \
+    $(ESU_CHECK_DEF) $(ESU_CHECK_LANE_LEF) $(EXPORT_INPUTS)
+	$(call timed_step,$(CHECKS_DIR),export_esu,EXPORT_DEF=$(ESU_CHECK_DEF) EXPORT_DIR=$(CHECKS_DIR)/esu EXPORT_LANE_LEF=$(ESU_CHECK_LANE_LEF) \
+	  timeout $(CHECKS_TIMEOUT) $(call run_layout,$(EXPORT_SCRIPT)))
+
+LANE_EXPORT := $(CHECKS_DIR)/lane/esu_lane.v
+ESU_EXPORT  := $(CHECKS_DIR)/esu/esu.v
+
+# ------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------
+
+SCAN_BENCH := tests/scan/esu_scan_driver.sv tests/scan/esu_lane_scan_tb.sv tests/scan/esu_scan_tb.sv
+
+scan-check-lane: $(LANE_EXPORT) $(SCAN_BENCH)
+	scripts/scan_shift_check.sh --level lane --build $(CHECKS_DIR)/scan_lane \
+	  --netlist $(LANE_EXPORT) --chains $(CHECKS_DIR)/lane/esu_lane.chains \
+	  --figures build/esu_lane/3_2_scan_stitch.figures
+
+scan-check-esu: $(LANE_EXPORT) $(ESU_EXPORT) $(SCAN_BENCH)
+	scripts/scan_shift_check.sh --level esu --build $(CHECKS_DIR)/scan_esu \
+	  --netlist $(ESU_EXPORT) --chains $(CHECKS_DIR)/esu/esu.chains \
+	  --lane-netlist $(LANE_EXPORT) --lane-chains $(CHECKS_DIR)/lane/esu_lane.chains \
+	  --figures build/esu/3_2_scan_stitch.figures
+
+scan-check-bad: $(LANE_EXPORT) $(SCAN_BENCH)
+	tests/cases/scan_shift_negative.sh $(LANE_EXPORT) $(CHECKS_DIR)/lane/esu_lane.chains
+
+# ------------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------------
+
+FLAT_TIMING := timeout $(CHECKS_TIMEOUT) $(call run_layout,scripts/flat_timing.tcl)
+
+# Sign-off's netlists and extracted parasitics are used once both levels
+# have them at the corner. Until then the placed levels are timed with
+# parasitics estimated from placement and ideal clocks.
+flat_extracted = $(and $(wildcard $(SIGNOFF_DIR)/esu/parasitics/$(1).spef),$(wildcard $(SIGNOFF_DIR)/esu_lane/parasitics/$(1).spef))
+
+flat_arguments = $(strip -corner $(1) -func_sdc $(ESU_FUNC_SDC) -shift_sdc $(ESU_SHIFT_SDC) \
+  $(if $(call flat_extracted,$(1)), \
+    -parasitics extracted -clocks propagated \
+    -top_netlist $(SIGNOFF_DIR)/esu/layout/final.v -lane_netlist $(SIGNOFF_DIR)/esu_lane/layout/final.v \
+    -top_spef $(SIGNOFF_DIR)/esu/parasitics/$(1).spef -lane_spef $(SIGNOFF_DIR)/esu_lane/parasitics/$(1).spef, \
+    -parasitics estimated -clocks ideal \
+    -top_netlist $(ESU_EXPORT) -lane_netlist $(LANE_EXPORT) \
+    -top_spef $(CHECKS_DIR)/esu/esu.estimated.spef -lane_spef $(CHECKS_DIR)/lane/esu_lane.estimated.spef))
+
+# Both corners run, each in a session of its own, before the result.
+flat-timing: $(LANE_EXPORT) $(ESU_EXPORT)
+	@mkdir -p $(CHECKS_DIR)/logs
+	@status=0; \
+	for corner in slow fast; do \
+	  start=$$(date +%s); \
+	  if [ $$corner = slow ]; then arguments="$(call flat_arguments,slow)"; else arguments="$(call flat_arguments,fast)"; fi; \
+	  FLAT_TIMING_ARGS="$$arguments" $(FLAT_TIMING) > $(CHECKS_DIR)/logs/flat_timing_$$corner.log 2>&1 || status=1; \
+	  grep '^flat_timing' $(CHECKS_DIR)/logs/flat_timing_$$corner.log || tail -n 20 $(CHECKS_DIR)/logs/flat_timing_$$corner.log; \
+	  echo "flat_timing $$corner $$(( $$(date +%s) - start )) s" | tee -a $(CHECKS_DIR)/logs/runtimes.txt; \
+	done; \
+	exit $$status
+
+flat-timing-bad: $(LANE_EXPORT) $(ESU_EXPORT)
+	tests/cases/flat_timing_negative.sh "$(FLAT_TIMING)" "$(call flat_arguments,slow)"
+
+# ------------------------------------------------------------------------
+# Layout measures
+# ------------------------------------------------------------------------
+
+measures-lane:
+	python3 scripts/layout_measures.py --level lane --def $(LANE_CHECK_DEF) \
+	  --floorplan-def build/esu_lane/2_1_floorplan.def
+
+measures-esu:
+	python3 scripts/layout_measures.py --level esu --def $(ESU_CHECK_DEF) \
+	  --floorplan-def build/esu/2_1_floorplan.def --lef $(ESU_CHECK_LANE_LEF)
+
+measures-bad:
+	tests/cases/layout_measures_negative.sh
+
+# ------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------
+
+OWN_CHECKS := scan-check-lane scan-check-esu flat-timing measures-lane measures-esu \
+              scan-check-bad flat-timing-bad measures-bad
+
+.PHONY: scan-check-lane scan-check-esu scan-check-bad flat-timing flat-timing-bad \
+        measures-lane measures-esu measures-bad own-checks
+
+# Every check runs, so that one run shows every miss.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"

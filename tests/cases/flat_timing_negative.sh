@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# flat_timing_negative.sh  flat timing must fail on a short clock
+# ==========================================================================
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+# Arguments: the flat timing command, then the option pairs of a good run
+# at one corner. The command stands for the timer and its script.
+[ $# -ge 2 ] || { echo "usage: $0 COMMAND ARGUMENTS"; exit 2; }
+command=$1
+good_arguments=$2
+build=build/checks/negative/flat_timing
+rm -rf "$build"
+mkdir -p "$build/tree/constraints"
+
+failures=0
+expect_failure() {
+  local name=$1
+  local pattern=$2
+  local status=0
+  FLAT_TIMING_ARGS="$3" bash -c "$command" > "$build/$name.log" 2>&1 || status=$?
+  grep '^flat_timing' "$build/$name.log" || true
+  if [ "$status" -eq 0 ]; then
+    echo "flat_timing_negative: FAIL: $name passed"
+    failures=$((failures + 1))
+  elif ! grep -qE "$pattern" "$build/$name.log"; then
+    echo "flat_timing_negative: FAIL: $name failed, but not as expected ($pattern)"
+    failures=$((failures + 1))
+  else
+    echo "flat_timing_negative: $name was caught"
+  fi
+}
+
+# Core clock at 500 ps
+cp constraints/esu.func.sdc "$build/tree/constraints/"
+patch -s -d "$build/tree" -p1 < tests/cases/flat_timing_short_clock.patch
+short_clock=$(sed -E "s|-func_sdc [^ ]+|-func_sdc $build/tree/constraints/esu.func.sdc|" <<< "$good_arguments")
+expect_failure short_clock 'func +setup_wns +-[0-9]{3,}\.[0-9].*FAIL' "$short_clock"
+
+# Lane parasitics missing
+no_spef=$(sed -E "s|-lane_spef [^ ]+|-lane_spef $build/missing.spef|" <<< "$good_arguments")
+expect_failure missing_spef 'FAIL: missing .*missing.spef' "$no_spef"
+
+[ "$failures" -eq 0 ] || exit 1
+echo "flat_timing_negative: PASS, both bad inputs were caught"
