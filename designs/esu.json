@@ -77,7 +77,8 @@
       "+test=ring_reset",
       "+test=both_resets",
       "+test=mismatch",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=scaling"
     ],
     "timescale": "1ns/1ps"
   },
