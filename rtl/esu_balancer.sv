@@ -221,8 +221,17 @@ module esu_balancer (
   end
 
 `ifndef SYNTHESIS
+  // Checks start once a reset has been seen, because a run from an unknown
+  // state clocks random register values before the reset takes effect.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+  always_ff @(posedge clk) begin
+    if (core_rst_n && checks_armed) begin
       for (int k = 0; k < 4; k++) begin
         assert (!(credit_taken[k] && committed[k] == 10'd0 && fwd_split[k] == 3'd0 &&
                   !(take_whole && choice_lane == k[1:0])))

@@ -272,8 +272,17 @@ module esu_desc_queue (
   assign desc_data  = prefetch_data[0];
 
 `ifndef SYNTHESIS
+  // Checks start once a reset has been seen, because a run from an unknown
+  // state clocks random register values before the reset takes effect.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+  always_ff @(posedge clk) begin
+    if (core_rst_n && checks_armed) begin
       for (int b = 0; b < 2; b++) begin
         assert (!(bank_read[b] && bank_write[b]))
           else $error("esu_desc_queue: bank %0d read and written in one cycle", b);

@@ -122,8 +122,17 @@ module esu_ingress (
   assign head_slots = head_valid ? entry_slots[read_select] : 3'd0;
 
 `ifndef SYNTHESIS
+  // Checks start once a reset has been seen, because a run from an unknown
+  // state clocks random register values before the reset takes effect.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+  always_ff @(posedge clk) begin
+    if (core_rst_n && checks_armed) begin
       assert (!(accept && entry_valid[write_select]))
         else $error("esu_ingress: beat accepted into an occupied entry");
     end

@@ -388,8 +388,17 @@ module esu_lane_input (
   end
 
 `ifndef SYNTHESIS
+  // Checks start once a reset has been seen, because a run from an unknown
+  // state clocks random register values before the reset takes effect.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (32'(stage_base) + 32'(written_count) <= DEPTH)
         else $error("esu_lane_input: staging overflow");
       assert (fill_hot == (DEPTH+1)'(1) << stage_count)

@@ -236,8 +236,17 @@ module esu_lane_queue #(
   end
 
 `ifndef SYNTHESIS
+  // Checks start once a reset has been seen, because a run from an unknown
+  // state clocks random register values before the reset takes effect.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(push && !accept))
         else $error("esu_lane_queue: push while the holding registers are full");
       assert (direct == (pairs_empty & ~read_pending & ~read_landing))

@@ -680,6 +680,15 @@ module esu_router (
   end
 
 `ifndef SYNTHESIS
+  // Checks start once a reset has been seen, because a run from an unknown
+  // state clocks random register values before the reset takes effect.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
   // Readiness as the limits define it, from the counters themselves
   logic [2:0] check_room [4];
   logic       check_ready [4];
@@ -712,7 +721,7 @@ module esu_router (
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && checks_armed) begin
       for (int s = 0; s < 4; s++) begin
         assert (slot_ready[s] == check_ready[s])
           else $error("esu_router: slot %0d ready %b, counters give %b", s, slot_ready[s], check_ready[s]);
