@@ -47,7 +47,7 @@ set outside [at_mean_arrival scan_clk]
 
 # The same shares of the period as in the functional mode
 set beat_inputs [get_ports {beat_data* beat_node* beat_mask* cfg_leaky_slope* scan_in*}]
-set_input_delay {*}$outside -max 8100 $beat_inputs
+set_input_delay {*}$outside -max 7900 $beat_inputs
 set_input_delay {*}$outside -min 0    $beat_inputs
 
 set control_inputs [get_ports {rst_n part_ready}]

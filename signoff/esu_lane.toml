@@ -39,12 +39,12 @@ load_ff = 5.0
 [[timing.port]]
 name = "beat_*"
 modes = ["func"]
-input_ns = [0.0, 0.9]
+input_ns = [0.0, 0.88]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 0.9]
+input_ns = [0.0, 0.88]
 
 [[timing.port]]
 name = "*"
@@ -57,12 +57,12 @@ load_ff = 5.0
 [[timing.port]]
 name = "beat_*"
 modes = ["shift"]
-input_ns = [0.0, 8.1]
+input_ns = [0.0, 7.9]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["shift"]
-input_ns = [0.0, 8.1]
+input_ns = [0.0, 7.9]
 
 # --------------------------------------------------------------------------
 # Macros
@@ -78,6 +78,20 @@ name = "fakeram_256x64"
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
+
+# --------------------------------------------------------------------------
+# Unread inputs
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = [
+            "beat_data[144]", "beat_data[145]", "beat_data[146]", "beat_data[147]", "beat_data[148]", "beat_data[149]", "beat_data[150]", "beat_data[151]",
+            "beat_data[296]", "beat_data[297]", "beat_data[298]", "beat_data[299]", "beat_data[300]", "beat_data[301]", "beat_data[302]", "beat_data[303]",
+            "beat_data[448]", "beat_data[449]", "beat_data[450]", "beat_data[451]", "beat_data[452]", "beat_data[453]", "beat_data[454]", "beat_data[455]",
+            "beat_data[600]", "beat_data[601]", "beat_data[602]", "beat_data[603]", "beat_data[604]", "beat_data[605]", "beat_data[606]", "beat_data[607]"
+]
+reason = "slot valid, last-edge and sequence bits of each slot: the lane takes its slots from beat_mask and the last-edge flag from beat_node, and the router checks the sequence"
 
 # --------------------------------------------------------------------------
 # Scan

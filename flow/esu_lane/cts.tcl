@@ -15,6 +15,84 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------
+# Pins clear of the straps
+# ------------------------------------------------------------------------
+
+# The pins were placed before the power grid, and M5 straps run out to the
+# north and south edges. An M5 pin on or beside a strap leaves the router
+# shorts and end-of-line faults, so such pins are moved along the edge to
+# the nearest free track.
+proc strap_spans {layer clearance} {
+  set spans {}
+  foreach name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne $layer} continue
+        lappend spans [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+      }
+    }
+  }
+  return $spans
+}
+
+proc pin_is_clear {x half_width spans taken spacing} {
+  foreach span $spans {
+    if {$x + $half_width > [lindex $span 0] && $x - $half_width < [lindex $span 1]} { return 0 }
+  }
+  foreach other $taken {
+    if {abs($other - $x) < $spacing} { return 0 }
+  }
+  return 1
+}
+
+set pin_layer  [[ord::get_db_tech] findLayer M5]
+set pin_pitch  [$pin_layer getPitchX]
+set clearance  [expr {round(0.072 * $dbu)}]
+set spans      [strap_spans $pin_layer $clearance]
+set die        [$block getDieArea]
+
+set edge_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] ne $pin_layer} continue
+      set edge [expr {[$box yMax] >= [$die yMax] ? "north" : [$box yMin] <= [$die yMin] ? "south" : ""}]
+      if {$edge eq ""} continue
+      dict lappend edge_pins $edge [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+set moved 0
+dict for {edge pins} $edge_pins {
+  set taken [lmap pin $pins { expr {([lindex $pin 1] + [lindex $pin 3]) / 2} }]
+  foreach pin $pins {
+    lassign $pin name x_min y_min x_max y_max
+    set x [expr {($x_min + $x_max) / 2}]
+    set half_width [expr {($x_max - $x_min) / 2}]
+    set others [lsearch -all -inline -not -exact $taken $x]
+    if {[pin_is_clear $x $half_width $spans $others [expr {2 * $pin_pitch}]]} continue
+    set found ""
+    for {set step 1} {$step < 200 && $found eq ""} {incr step} {
+      foreach candidate [list [expr {$x + $step * $pin_pitch}] [expr {$x - $step * $pin_pitch}]] {
+        if {[pin_is_clear $candidate $half_width $spans $taken [expr {2 * $pin_pitch}]]} {
+          set found $candidate
+          break
+        }
+      }
+    }
+    if {$found eq ""} { error "cts: no free track for pin $name" }
+    set y [expr {($y_min + $y_max) / 2.0}]
+    set size [list [expr {double($x_max - $x_min) / $dbu}] [expr {double($y_max - $y_min) / $dbu}]]
+    place_pin -pin_name $name -layer M5 -location [list [expr {double($found) / $dbu}] [expr {$y / $dbu}]] -pin_size $size
+    set taken [lreplace $taken [lsearch -exact $taken $x] [lsearch -exact $taken $x] $found]
+    incr moved
+  }
+}
+puts "cts: $moved M5 pins moved off the straps"
+
+# ------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ------------------------------------------------------------------------
 
@@ -24,9 +102,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set srams {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm $sram_clock_pin]
-  set clock_net [$pin getNet]
-  $pin disconnect
+  [$inst findITerm $sram_clock_pin] disconnect
   lappend srams $inst
 }
 
@@ -48,8 +124,8 @@ proc clock_leaf_buffers {} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![string match BUF* [$master getName]]} continue
-    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
-    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
     foreach load [[$output getNet] getITerms] {
       if {[[$load getMTerm] getName] eq "CLK"} {
         lappend leaves $inst
@@ -60,8 +136,10 @@ proc clock_leaf_buffers {} {
   return $leaves
 }
 
-# Each SRAM gets a buffer of its own beside the nearest leaf buffer, fed
-# from the same net, so that it sits at the registers' depth of the tree.
+# Each SRAM is hung on the net that feeds the nearest leaf buffer, one
+# buffer ahead of the registers. Clocked at the registers' mean it would
+# be taken as the reference pin of the port budgets by the router's timer,
+# which counts it as a sink, while sign-off leaves macros out.
 set leaves [clock_leaf_buffers]
 if {![llength $leaves]} { error "cts: no clock leaf buffers found" }
 foreach sram $srams {
@@ -78,10 +156,7 @@ foreach sram $srams {
   }
   set feed [[$best findITerm A] getNet]
   $pin connect $feed
-  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [list [$sram getName]/$sram_clock_pin] \
-    -location $location -buffer_name [$sram getName]_clock_buffer -net_name [$sram getName]_clock
-  puts [format "cts: %s clocked beside %s from %s" [$sram getName] [$best getName] [$feed getName]]
+  puts [format "cts: %s clocked from %s beside %s" [$sram getName] [$feed getName] [$best getName]]
 }
 detailed_placement
 
@@ -104,6 +179,28 @@ report_clock_skew
 foreach corner $repair_corners {
   puts "cts: $corner setup [format %.1f [worst_slack -max -corner $corner]] ps"
 }
+
+# ------------------------------------------------------------------------
+# Input port buffers
+# ------------------------------------------------------------------------
+
+# A weak port buffer on a long wire to its port register costs the slow
+# corner its setup margin twice, in delay and in the register's setup
+# time, and hold repair at the fast corner would size it down further.
+# Every data input's buffer is made strong and kept, so that hold buffers
+# are added instead.
+set resized 0
+foreach port [get_ports -quiet {beat_* cfg_*}] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    replace_cell [$inst getName] $port_input_buffer
+    set_dont_touch [get_cells [$inst getName]]
+    incr resized
+  }
+}
+puts "cts: $resized input port buffers made $port_input_buffer"
 
 # ------------------------------------------------------------------------
 # Timing repair

@@ -60,6 +60,31 @@ foreach corner $repair_corners {
 set drc_report $report_dir/5_2_route.drc.rpt
 detailed_route -output_drc $drc_report -top_routing_layer $top_routing_layer -verbose 1
 
+# ------------------------------------------------------------------------
+# Repair on extracted wires
+# ------------------------------------------------------------------------
+
+# The port registers' inputs must meet setup at SS and hold at FF on the
+# same wires, and the estimates of global routing miss their hold by up to
+# 20 ps. The last repair therefore works on extracted parasitics, and the
+# router then mends the nets that it touched.
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+foreach corner $repair_corners {
+  puts [format "route: extracted, %s setup %.1f ps, hold %.1f ps" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+global_route -start_incremental
+unset_dont_use $slvt_cells
+repair_timing -hold -hold_margin $routed_hold_margin
+repair_timing -setup -setup_margin 0
+set_dont_use $slvt_cells
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+detailed_route -output_drc $drc_report -top_routing_layer $top_routing_layer -verbose 1
+
 # The report lists one marker to a "violation type" line.
 set violations 0
 if {[file exists $drc_report]} {
@@ -69,11 +94,22 @@ if {[file exists $drc_report]} {
 }
 puts "route: $violations violations after detailed routing"
 
+# Saved ahead of extraction, which drops the router's patches.
+save_stage $build_dir/5_route.odb
+
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+foreach corner $repair_corners {
+  set setup [worst_slack -max -corner $corner]
+  set hold  [worst_slack -min -corner $corner]
+  puts [format "route: routed, %s setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+  dict set figures setup_wns_${corner}_ps [format %.1f $setup]
+  dict set figures hold_wns_${corner}_ps  [format %.1f $hold]
+}
+
 lassign [slvt_share] slvt standard
 dict set figures cells $standard
 dict set figures slvt_share [format %.4f [expr {double($slvt) / $standard}]]
 dict set figures router_violations $violations
 write_figures $build_dir/5_route.figures $figures
 
-save_stage $build_dir/5_route.odb
 if {$violations} { error "route: $violations violations left by the router" }

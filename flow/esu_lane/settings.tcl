@@ -72,8 +72,10 @@ set sram_clock_pin      clk
 # ------------------------------------------------------------------------
 
 set repair_corners      {slow fast}
-set setup_margin        5
+set port_input_buffer   BUFx6f_ASAP7_75t_R
+set setup_margin        10
 set hold_margin         12
+set routed_hold_margin  3
 set slvt_share_limit    0.25
 
 # ------------------------------------------------------------------------
@@ -86,8 +88,11 @@ set top_routing_layer   M5
 # Finishing
 # ------------------------------------------------------------------------
 
-set fill_cells          {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
-                         DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Decap cells placed after routing can break spacing to the wires, so the
+# rows are filled with plain fillers alone. Each threshold flavour needs
+# fillers of its own implant beside it.
+set fill_cells          {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set extraction_rules    $platform_dir/rcx_patterns.rules
 
 # ------------------------------------------------------------------------
 # Corners
