@@ -221,12 +221,22 @@ module esu_balancer (
   end
 
 `ifndef SYNTHESIS
-  // Checks start once a reset has been seen, because a run from an unknown
-  // state clocks random register values before the reset takes effect.
-  logic checks_armed = 1'b0;
+  // Checks start once the reset has been held for four cycles, because a
+  // run from an unknown state clocks random values, the reset synchronizer's
+  // own included, before the reset takes effect.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (core_rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 3'd4) begin
       checks_armed <= 1'b1;
     end
   end
