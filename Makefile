@@ -37,6 +37,8 @@ include flow/esu_lane/lane.mk
 include flow/esu/top.mk
 include flow/checks.mk
 include flow/ci.mk
+include flow/esu/backend.mk
+include flow/esu_lane/backend.mk
 
 # ------------------------------------------------------------------------
 # Both levels

@@ -79,21 +79,23 @@ set_output_delay {*}$core_clock -min 0   [get_ports {scan_out[*]}]
 # --------------------------------------------------------------------------
 
 # The delays of 0 only give the reset pins a start point. Their real bounds
-# are the maximum delays below.
-set_input_delay {*}$core_clock -max 0 [get_ports rst_n]
-set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
-set_input_delay {*}$ring_clock -max 0 [get_ports ring_rst_n]
-set_input_delay {*}$ring_clock -min 0 [get_ports ring_rst_n]
+# are the maximum delays below. They count from the clock edge at the pin,
+# not from the mean register arrival, because the gates from the pins to
+# the ready and valid outputs see no clock latency at either end.
+set_input_delay -clock clk      -max 0 [get_ports rst_n]
+set_input_delay -clock clk      -min 0 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 0 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 0 [get_ports ring_rst_n]
 
 # rst_n is asynchronous to clk. It reaches the first synchronizer stage
 # within one core period, and the output delay leaves the gates to the
 # ready and valid outputs the rest of that period.
-set_max_delay 1111 -from [get_ports rst_n]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ring_rst_n is asynchronous to ring_clk and is bounded the same way by one
 # ring period, gate to ring_out_valid included.
-set_max_delay 5000 -from [get_ports ring_rst_n]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # --------------------------------------------------------------------------

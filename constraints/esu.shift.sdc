@@ -55,13 +55,24 @@ set_output_delay {*}$scan_clock -min 0    [all_outputs]
 # --------------------------------------------------------------------------
 
 # The delays of 0 only give the reset pins a start point. Their bounds are
-# the maximum delays below.
+# the maximum delays below, which count from the clock edge at the pins.
 set reset_inputs [get_ports {rst_n ring_rst_n}]
-set_input_delay {*}$scan_clock -max 0 $reset_inputs
-set_input_delay {*}$scan_clock -min 0 $reset_inputs
+set_input_delay -clock scan_clk -max 0 $reset_inputs
+set_input_delay -clock scan_clk -min 0 $reset_inputs
 
 # Both resets are asynchronous to scan_clk. One shift period covers the
 # synchronizers' first stages and, after the 5 ns output delay, the gates
 # to the ready and valid outputs.
-set_max_delay 10000 -from $reset_inputs
+set_max_delay 10000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# --------------------------------------------------------------------------
+# Settings capture
+# --------------------------------------------------------------------------
+
+# While the chains shift, both trees carry scan_clk and every scan flop
+# takes SI, so the core's settings capture registers load nothing on D.
+# Their D pins still get a hold check from the ring node's word across the
+# two trees, which lie over 200 ps apart at the slow corner. That check is
+# cut, and the chain links between the trees keep theirs.
+set_false_path -hold -to [get_pins {u_settings.captured_word*/D}]

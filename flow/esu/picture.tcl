@@ -11,21 +11,39 @@ set image     $::env(IMAGE)
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_lef $build_dir/lane/esu_lane.lef
-read_def $build_dir/3_place.def
+# A placed top shows the placement density map in place of its cells,
+# which are too small to see, with only the M7 straps. A routed top shows
+# its signal wires on M4 to M7 instead.
+if {[info exists ::env(PICTURE_DEF)]} {
+  read_def $::env(PICTURE_DEF)
+  set settings {
+    Layers/* false
+    Layers/M4 true
+    Layers/M5 true
+    Layers/M6 true
+    Layers/M7 true
+    Nets/* true
+    Nets/Power false
+    Nets/Ground false
+    Instances/* true
+    Misc/Instances/Names true
+  }
+} else {
+  read_def $build_dir/3_place.def
+  set settings {
+    Layers/* false
+    Layers/M7 true
+    Nets/* false
+    Nets/Power true
+    Nets/Ground true
+    Instances/* true
+    Misc/Instances/Names true
+    "Heat Maps/Placement Density" true
+  }
+}
 
-# Cells are too small to see at this scale, so the placement density map
-# stands in for them. Lower layers and signal nets are left out.
 set options {}
-foreach {control value} {
-  Layers/* false
-  Layers/M7 true
-  Nets/* false
-  Nets/Power true
-  Nets/Ground true
-  Instances/* true
-  Misc/Instances/Names true
-  "Heat Maps/Placement Density" true
-} {
+foreach {control value} $settings {
   lappend options -display_option [list $control $value]
 }
 

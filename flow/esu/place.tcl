@@ -25,7 +25,20 @@ global_placement -timing_driven -incremental -density $place_density
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
-repair_design
+
+# buffer_ports leaves out inputs under case analysis, so the scan controls
+# and the scan clock get their port buffers here, just inside their pins.
+set block [ord::get_db_block]
+foreach port {scan_enable scan_mode scan_clk} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set location [list [to_microns [$box xMin]] [expr {[to_microns [$box yMax]] + 0.5}]]
+  insert_buffer -buffer_cell $port_buffer_cell -net $port -location $location \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
+# The scan enable is held by case analysis here, and would otherwise keep
+# every scan flop as a direct load.
+repair_design -case_ports
 
 # Long wires to the far lanes and to the north pins are buffered against
 # their budgets here, before the clock tree.

@@ -12,7 +12,7 @@ set func_sdc     constraints/esu.func.sdc
 set shift_sdc    constraints/esu.shift.sdc
 
 # Fixed so that every run places and repairs the same way
-set_thread_count 4
+set_thread_count 6
 
 # --------------------------------------------------------------------------
 # Floorplan
@@ -71,21 +71,90 @@ set ingress_reach       18.0
 set ingress_cells       u_ingress.*
 
 # --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+set clock_layers        M4-M7
+set clock_buffers       {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer   BUFx12f_ASAP7_75t_R
+set clock_max_skew      40
+set clock_max_slew      55
+set sram_clock_pin      clk
+set hold_margin         5
+set routed_hold_margin  10
+
+# Behind the tree, repair may use SLVT and the HB delay cells, which hold
+# repair needs far fewer of than plain buffers.
+set backend_dont_use_cells [lsearch -all -inline -not -regexp $dont_use_cells {^(SDF|ICG)}]
+set delay_cells            HB*_ASAP7_75t_*
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+set route_adjustment    0.25
+set slew_margin         15
+set default_max_slew    220
+set route_iterations    64
+set extraction_rules    $platform_dir/rcx_patterns.rules
+
+# --------------------------------------------------------------------------
+# Finish
+# --------------------------------------------------------------------------
+
+# Rows hold cells of three flavours, and each needs fill of its own implant.
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${base}_ASAP7_75t_$flavour
+  }
+}
+
+# --------------------------------------------------------------------------
 # Views and helpers
 # --------------------------------------------------------------------------
 
-# Until the lane has views of its own, an abstract built from its outline
-# and port budgets stands in for it.
+# The lane's LEF and slow view, either its own or the abstract that
+# stands in for them
 proc read_lane_views {} {
   global lane_dir
   read_lef $lane_dir/esu_lane.lef
-  read_liberty $lane_dir/esu_lane.lib
+  read_liberty $lane_dir/esu_lane_slow.lib
 }
 
 proc open_top_stage {path} {
   read_libraries
   read_lane_views
   read_db $path
+}
+
+# The tree and everything after it are repaired at the slow and the fast
+# corner. The fakeram views exist at the typical corner only and serve all.
+proc open_top_at {path corners} {
+  global tech_lef cell_lefs macro_lefs layout_libs macro_libs lane_dir
+  define_corners {*}$corners
+  read_lef $tech_lef
+  foreach file [concat $cell_lefs $macro_lefs] { read_lef $file }
+  read_lef $lane_dir/esu_lane.lef
+  foreach corner $corners {
+    set process [dict get {slow _SS_ typical _TT_ fast _FF_} $corner]
+    foreach file [string map [list _SS_ $process] $layout_libs] { read_liberty -corner $corner $file }
+    foreach file $macro_libs { read_liberty -corner $corner $file }
+    read_liberty -corner $corner $lane_dir/esu_lane_$corner.lib
+  }
+  read_db $path
+}
+
+proc open_top_corners {path} {
+  open_top_at $path {slow fast}
+}
+
+# Constraints as sign-off reads them behind a built tree, where the port
+# budgets count from the registers' mean clock arrival
+proc read_tree_constraints {path} {
+  set ::clock_tree_built 1
+  if {[read_checked_sdc $path]} { error "$path names objects that do not exist" }
+  set_propagated_clock [all_clocks]
 }
 
 proc to_dbu {microns} {

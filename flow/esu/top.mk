@@ -16,29 +16,59 @@ ESU_RTL := $(shell grep -v '^models/' rtl/esu_files.f)
 ESU_COMMON := tools/tools.mk flow/common/platform.tcl flow/common/stage.tcl $(ESU_FLOW)/settings.tcl
 ESU_LAYOUT  = ESU_BUILD_DIR=$(ESU_DIR) $(call run_layout,$(1))
 
-# The lane's power stage gives its abstract the outline, pins and supply
-# straps. With this set empty the abstract takes the planned 97 x 146 um
-# and pins spread over the south and north edges.
-ESU_LANE_LAYOUT ?= build/esu_lane/2_3_power.odb
+# The lane's own views are used once its back end has written them. Until
+# then an abstract stands in, built from the lane's power stage (outline,
+# pins and supply straps) or, with that set empty, from the planned
+# 97 x 146 um with pins spread over the south and north edges.
+ESU_LANE_VIEW_DIR ?= build/esu_lane/views
+ESU_LANE_LAYOUT   ?= build/esu_lane/2_3_power.odb
+ESU_LANE_REAL     := $(wildcard $(ESU_LANE_VIEW_DIR)/esu_lane.lef)
 
 # ------------------------------------------------------------------------
-# Lane abstract
+# Lane views
 # ------------------------------------------------------------------------
 
-$(ESU_DIR)/lane/abstract.sum: scripts/esu_top_lane_abstract.py rtl/esu_lane.sv $(ESU_LANE_LAYOUT) FORCE
-	$(content_stamp)
+ifneq ($(ESU_LANE_REAL),)
 
-# Inputs are due 667 ps after the clock and outputs leave 333 ps before the
-# next one, as in the lane's own constraints.
-$(ESU_DIR)/lane/esu_lane.lef: $(ESU_DIR)/lane/abstract.sum
+# The lane's files are checksummed here but are no prerequisites, so that
+# the top never starts the lane's own flow.
+ESU_LANE_FILES := $(addprefix $(ESU_LANE_VIEW_DIR)/,esu_lane.lef esu_lane_slow.lib esu_lane_typical.lib esu_lane_fast.lib) \
+                  $(basename $(ESU_LANE_LAYOUT)).def
+
+$(ESU_DIR)/lane/views.sum: $(ESU_FLOW)/lane_supply.tcl FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ESU_FLOW)/lane_supply.tcl $(ESU_LANE_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ESU_DIR)/lane/esu_lane.lef: $(ESU_DIR)/lane/views.sum
+	tclsh $(ESU_FLOW)/lane_supply.tcl $(ESU_LANE_VIEW_DIR)/esu_lane.lef $(basename $(ESU_LANE_LAYOUT)).def $@
+	cp $(ESU_LANE_VIEW_DIR)/esu_lane_slow.lib $(ESU_DIR)/lane/esu_lane_slow.lib
+	cp $(ESU_LANE_VIEW_DIR)/esu_lane_typical.lib $(ESU_DIR)/lane/esu_lane_typical.lib
+	cp $(ESU_LANE_VIEW_DIR)/esu_lane_fast.lib $(ESU_DIR)/lane/esu_lane_fast.lib
+
+else
+
+$(ESU_DIR)/lane/views.sum: scripts/esu_top_lane_abstract.py rtl/esu_lane.sv FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) $(wildcard $(basename $(ESU_LANE_LAYOUT)).def) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The lane's inputs go straight into its port registers, so they are due
+# 900 ps after the clock. Its outputs leave registers 150 ps after it
+# (961 ps ahead of the next edge). One view serves both corners.
+$(ESU_DIR)/lane/esu_lane.lef: $(ESU_DIR)/lane/views.sum
 	python3 scripts/esu_top_lane_abstract.py --rtl rtl/esu_lane.sv \
 	  $(if $(ESU_LANE_LAYOUT),--pins $(basename $(ESU_LANE_LAYOUT)).def) \
-	  --input-budget 667 --output-budget 333 \
-	  --lef $@ --lib $(ESU_DIR)/lane/esu_lane.lib
+	  --input-budget 900 --output-budget 961 \
+	  --lef $@ --lib $(ESU_DIR)/lane/esu_lane_slow.lib
+	cp $(ESU_DIR)/lane/esu_lane_slow.lib $(ESU_DIR)/lane/esu_lane_typical.lib
+	cp $(ESU_DIR)/lane/esu_lane_slow.lib $(ESU_DIR)/lane/esu_lane_fast.lib
 
-$(ESU_DIR)/lane/esu_lane.lib: $(ESU_DIR)/lane/esu_lane.lef
+endif
 
-ESU_LANE_VIEWS := $(ESU_DIR)/lane/esu_lane.lef $(ESU_DIR)/lane/esu_lane.lib
+$(addprefix $(ESU_DIR)/lane/esu_lane_,slow.lib typical.lib fast.lib): $(ESU_DIR)/lane/esu_lane.lef
+
+ESU_LANE_VIEWS := $(addprefix $(ESU_DIR)/lane/,esu_lane.lef esu_lane_slow.lib esu_lane_typical.lib esu_lane_fast.lib)
 
 # ------------------------------------------------------------------------
 # Synthesis

@@ -1,0 +1,126 @@
+# ==========================================================================
+# cts.tcl  top clock tree and repair at both corners
+# ==========================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+open_top_corners $build_dir/3_place.odb
+if {[read_checked_sdc $func_sdc]} { error "functional constraints name objects that do not exist" }
+set_platform_rc
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_dont_use $backend_dont_use_cells
+unset_dont_use $delay_cells
+
+# --------------------------------------------------------------------------
+# SRAM clock pins
+# --------------------------------------------------------------------------
+
+# The tree builder would put the four SRAMs on a macro branch of their own,
+# clocked well ahead of the registers around them. Their clock pins are
+# taken off the root here and joined to the nearest register leaf below.
+set block [ord::get_db_block]
+set srams {}
+foreach inst [concat [instances_of $merge_ram] [instances_of $queue_ram]] {
+  set pin [$inst findITerm $sram_clock_pin]
+  lappend srams [list $inst [[$pin getNet] getName]]
+  $pin disconnect
+}
+
+# --------------------------------------------------------------------------
+# Tree
+# --------------------------------------------------------------------------
+
+# The lanes stay on the root, so the tree meets their clock pins early by
+# the insertion delay that their views state.
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew
+
+# A leaf is a tree net that drives register clock pins and hangs from the
+# root through buffers alone. A leaf behind a clock gate would stop the
+# SRAM's clock whenever that gate closes.
+proc ungated {net root_name} {
+  while {[$net getName] ne $root_name} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+proc leaf_nets {root_name} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$driver eq "" || !$registers} continue
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {![ungated $net $root_name]} continue
+    lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+  }
+  return $leaves
+}
+
+set root_name [lindex $srams 0 1]
+set leaves [leaf_nets $root_name]
+if {![llength $leaves]} { error "cts: no ungated register leaf found for the SRAM clocks" }
+foreach entry $srams {
+  lassign $entry inst root_name
+  set pin [$inst findITerm $sram_clock_pin]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts [format "cts: %s clock on %s, %.1f um from its driver" [$inst getName] [$best getName] [to_microns $best_distance]]
+}
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+# The port budgets take the reference register nearest the mean clock
+# arrival when the constraints are read, so they are read again each time
+# the parasitics change.
+estimate_parasitics -placement
+read_tree_constraints $func_sdc
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+# Hold first, so that setup repair sees the hold buffers that the port
+# paths take at the fast corner.
+repair_design -case_ports
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_utilization 70
+repair_timing -setup -max_utilization 70
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+read_tree_constraints $func_sdc
+foreach corner {slow fast} {
+  puts [format "cts %s: setup %.1f ps, hold %.1f ps, setup tns %.1f ps" $corner \
+    [worst_slack -corner $corner -max] [worst_slack -corner $corner -min] \
+    [total_negative_slack -corner $corner -max]]
+}
+
+save_stage $build_dir/4_1_cts.odb

@@ -1,0 +1,96 @@
+# ==========================================================================
+# eco.tcl  routed top repair on extracted parasitics, one mode
+# ==========================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set mode   $::env(ECO_MODE)
+set input  $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
+
+open_top_corners $input
+set_platform_rc
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_dont_use $backend_dont_use_cells
+unset_dont_use $delay_cells
+
+# The tree is balanced on estimated clock wires, and its extracted
+# latencies differ by up to 150 ps at the lanes, so hold and setup are
+# repaired again on the routed wires. A round reroutes its changes, which
+# moves the slack of nearby nets by a few ps, so up to three rounds run.
+set block [ord::get_db_block]
+set spef $build_dir/[file rootname [file tail $output]].spef
+lassign [split $routing_layers -] bottom_layer top_layer
+
+for {set round 1} {$round <= 3} {incr round} {
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $spef
+  global_route -start_incremental
+  read_spef $spef
+  read_tree_constraints $sdc
+  # Sign-off holds every pin to the libraries' default slew limit of 320 ps
+  # and reads slews about 1.4 times as long as the router on the same
+  # wires, so the router aims at 220 ps.
+  set_max_transition $default_max_slew [current_design]
+
+  with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+  set limit_misses [regexp -all {VIOLATED} $limits]
+  puts "eco $mode round $round: $limit_misses slew and capacitance misses"
+  set clean [expr {$limit_misses == 0}]
+  foreach corner {slow fast} {
+    set setup [worst_slack -corner $corner -max]
+    set hold  [worst_slack -corner $corner -min]
+    puts [format "eco %s round %d %s: setup %.1f ps, hold %.1f ps" $mode $round $corner $setup $hold]
+    if {$hold < 0 || ($mode eq "func" && $setup < 0)} { set clean 0 }
+  }
+  if {$clean} {
+    global_route -end_incremental
+    break
+  }
+
+  # ------------------------------------------------------------------------
+  # Repair
+  # ------------------------------------------------------------------------
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # The scan enable is held by case analysis in both modes, and its tree
+  # would be left out without -case_ports.
+  repair_design -case_ports -slew_margin $slew_margin -cap_margin $slew_margin
+  repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only -max_utilization 70
+  if {$mode eq "func"} { repair_timing -setup -max_utilization 70 }
+  detailed_placement
+
+  # Wires of every net on a new, moved or resized cell are removed, so
+  # that the router connects them afresh.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco $mode round $round: [dict size $touched] nets to route again"
+  global_route -end_incremental
+  check_placement -verbose
+
+  detailed_route \
+    -output_drc $build_dir/reports/[file rootname [file tail $output]].drc.rpt \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer \
+    -droute_end_iter $route_iterations \
+    -verbose 1
+}
+
+save_stage $output
