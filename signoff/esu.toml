@@ -35,13 +35,14 @@ model = ["models/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeram_256x128"
 
-# The layout is made with the top's copy of the lane's LEF, whose M5
-# blockage leaves the supply straps open for the top's vias.
+# The layout is made with the top's copies of the lane's views. Its LEF's
+# M5 blockage leaves the supply straps open for the top's vias, and before
+# the lane is routed the copies are the stand-in views of the placed lane.
 [[macro]]
 name = "esu_lane"
 lef  = "build/esu/lane/esu_lane.lef"
 gds  = "build/esu_lane/6_final.gds"
-lib  = { slow = "build/esu_lane/views/esu_lane_slow.lib", typical = "build/esu_lane/views/esu_lane_typical.lib", fast = "build/esu_lane/views/esu_lane_fast.lib" }
+lib  = { slow = "build/esu/lane/esu_lane_slow.lib", typical = "build/esu/lane/esu_lane_typical.lib", fast = "build/esu/lane/esu_lane_fast.lib" }
 
 # --------------------------------------------------------------------------
 # Power
