@@ -1,0 +1,42 @@
+..
+   ==========================================================================
+   README.rst  run table of the implementation
+   ==========================================================================
+
+==================
+Perdita-ESU runs
+==================
+
+1. Run table
+============
+
+Each row is a run that decided something. Timing is at the slow corner (SS,
+0.63 V, 100 C) with 5% derates and the locked uncertainty; the fakeram views
+are typical-only, so every slack on an SRAM path is an estimate. The commit is
+the one whose RTL and scripts the run used.
+
+=====  ======  ==========  ===========  ========  =========  ===========  ========  =====  ==============
+Run    Level   Commit      Stage        WNS (ps)  TNS (ps)   Hold (ps)    Overflow  DRC    Cells
+=====  ======  ==========  ===========  ========  =========  ===========  ========  =====  ==============
+R001   lane    7f72f3b     synthesis    --        --         --           --        --     42,914
+R001   top     7f72f3b     synthesis    --        --         --           --        --     53,881
+R002   top     febc92f     synthesis    --        --         --           --        --     38,486
+R003   lane    2a5d054     placement    -30.3     -493.2     +15.8        0         --     43,968
+R004   top     d0d36bd     placement    -367.1    -407,283   +30.7        45        --     38,486
+R005   top     dfaf85f     placement    -96.0     -417.7     --           --        --     45,418
+R006   lane    35e764e     sign-off     -4.5      -15.2      +3.3         0         0      52,361
+R007   top     e1010f8     sign-off     met       0          -4.0         0         --     65,529
+=====  ======  ==========  ===========  ========  =========  ===========  ========  =====  ==============
+
+2. Records
+==========
+
+The records of the runs are in this folder, one file per run that decided
+something: ``R001_first_synthesis.rst``, ``R004_top_placement.rst``,
+``R005_top_restructured.rst``, ``R006_lane_signoff.rst`` and
+``R007_top_signoff.rst``. From R006 on, WNS and hold are sign-off's figures
+on the routed layout with extracted parasitics (hold at the fast corner),
+the DRC column is the sign-off deck's marker count and the cell count is that
+of the final netlist, taps and repair buffers included. Short excerpts of the
+sign-off reports are in ``esu_lane_signoff_excerpt.txt`` and
+``esu_signoff_excerpt.txt``.
