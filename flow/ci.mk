@@ -44,3 +44,19 @@ ci-own:
 	bash scripts/reset_x_check.sh
 	bash tests/cases/reset_x_negative.sh
 	bash tests/model_check.sh
+
+# ------------------------------------------------------------------------
+# Whole sign-off, outside CI
+# ------------------------------------------------------------------------
+
+# Both levels from a clean checkout to GDS, the command at each level (the
+# lane first, because the top rests on its run) and the own checks. Every
+# part runs, and the target fails if any of them does.
+.PHONY: signoff
+signoff:
+	$(MAKE) final-lane views-lane final-esu
+	status=0; \
+	$(MAKE) signoff-lane || status=1; \
+	$(MAKE) signoff-esu || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
