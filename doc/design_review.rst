@@ -47,7 +47,8 @@ named by their ``+test=`` argument in ``designs/esu.json``.
      - 20 staging entries per lane. The router keeps an exact staging model
        and forwards nothing that could overflow it.
      - Bench run ``workload`` (figure ``edges_per_cycle``, goal at least 3.99);
-       bench run ``onelane``; the staging assertion in ``esu_lane_input``.
+       bench run ``lanes`` (checks ``R3_repeated_whole_nodes`` and
+       ``R3_sixteen_edge_run``); the staging assertion in ``esu_lane_input``.
    * - R4
      - A bare toggle for settings loses a write when one domain resets alone.
      - serious
@@ -109,37 +110,39 @@ named by their ``+test=`` argument in ``designs/esu.json``.
      - serious
      - Segments are stored apart and shifted once to the final maximum at
        release, which is exact and order-free.
-     - Bench run ``splitorder`` (one split node under different lane backlogs).
+     - Bench run ``lanes``, check ``R13_split_node_backlogs`` (one split node
+       under different lane backlogs).
    * - S1
      - A beat [A0 B0 B1 B2] with B unassigned because A and 63 degree-0 nodes
        hold every entry deadlocks tag allocation against ``edge_ready``.
      - serious
      - The router forwards the slots of assigned nodes from the ingress buffer
        and leaves the rest waiting; ``edge_ready`` depends only on the buffer.
-     - Bench run ``degrees`` (case S1).
+     - Bench run ``degrees``, check ``review_shared_beat_after_empty_nodes``.
    * - S2
      - A lane cannot tell which edge of a split node ends its segment when the
        node's last edge goes to another lane in a later beat.
      - serious
      - A lane holds its newest split edge until its next edge of that node or
        the node's last slot in any lane's slot.
-     - Bench run ``degrees`` (degree 9 in beats of 4, 2 and 3 edges).
+     - Bench run ``degrees``, check ``review_degree9_partial_beats``.
    * - S3
      - A slope change between two beats that each hold a node boundary scores
        one node with two slopes.
      - serious
      - A new word stops assignment; the assigned nodes' edges are forwarded
        and scored, then the word applies.
-     - Bench run ``ring`` (slope change in boundary-crossing traffic).
+     - Bench run ``ring``, check ``review_slope_change_node_boundaries``.
    * - S4
      - Committed counters drift after split nodes in partly filled beats and
        starve two lanes.
      - serious
      - Split edges are counted when forwarded to their actual lane.
-     - Bench run ``onelane`` (second phase rate).
+     - Bench run ``lanes``, check ``review_whole_after_split_rate`` (4.0
+       edges a cycle in the second phase).
    * - S5
      - The top's IR analysis would leave out the lanes' load.
      - serious
      - The top's analysis draws each lane's own power at its M5 supply pins.
-     - Top sign-off ``ir`` (each hardened block counts with its own run's
-       power); not yet run.
+     - Top sign-off ``ir``, in which each lane counts with its own run's power
+       (run R007: 2.43% against 2.0%, open).
