@@ -10,8 +10,11 @@ Perdita-ESU interface
 1. Top-level ports
 ==================
 
-Every port is registered at the pin. Input budgets and output budgets count
-from the mean clock arrival at the port registers.
+Every port is registered at the pin except ``result_ready``, which drives
+the stall of the result register and the normalizer directly. A pin register
+with a skid entry would move a result by one cycle after a stall, which the
+port behavior of the first complete RTL does not allow. Input budgets and
+output budgets count from the mean clock arrival at the port registers.
 
 1.1 South edge
 --------------
