@@ -145,4 +145,4 @@ named by their ``+test=`` argument in ``designs/esu.json``.
      - serious
      - The top's analysis draws each lane's own power at its M5 supply pins.
      - Top sign-off ``ir``, in which each lane counts with its own run's power
-       (run R007: 2.43% against 2.0%, open).
+       (run R007: 12.6% against 2.0% with the lanes' load, open).
