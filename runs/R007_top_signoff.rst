@@ -23,7 +23,7 @@ Check                  Result     Figure
 =====================  =========  ===========================================
 slack                  fail       hold -4.0 ps at FF on ``edge_data[86]``
 ir                     fail       12.6% VDD, 12.8% VSS against 2.0%
-gatesim                fail       lane assertion before reset (fixed since)
+gatesim                pass       all 22 runs in the second run (first run: lane assertion before reset)
 clocks                 fail       63.0 ps clock-pin slew at TT on 15 pins
 levels                 fail       the lane's own run is not PASS
 equiv, rtl, lvs        pass
@@ -48,4 +48,5 @@ top's M6 straps, and the feed points are 43.2 um apart. The grid over the
 lanes must be rebuilt with denser M6 and M7 straps and more feed points; the
 lanes themselves add 0.26%. The top's own cells and SRAMs draw about 34 mW.
 The second run also confirmed the hold miss of 4 ps and the clock-pin slew of
-63 ps, and passed routing, sdc, exceptions, constrained, macros and power.
+63 ps, and passed gate simulation of every bench run on both netlists,
+routing, sdc, exceptions, constrained, macros and power.
