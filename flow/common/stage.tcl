@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] .. .. tools layout_options.tcl]
 
 proc read_libraries {} {
   global tech_lef cell_lefs macro_lefs layout_libs macro_libs

@@ -35,8 +35,7 @@ foreach inst [concat [instances_of $merge_ram] [instances_of $queue_ram]] {
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew \
-  -max_slew $clock_max_slew
+  {*}[tree_bound_options $clock_max_skew $clock_max_slew]
 
 # A leaf is a tree net that drives register clock pins and hangs from the
 # root through buffers alone. A leaf behind a clock gate would stop the
@@ -109,8 +108,8 @@ report_clock_latency -digits 1
 
 # Hold first, so that setup repair sees the hold buffers that the port
 # paths take at the fast corner.
-repair_design -case_ports
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_utilization 70
+repair_design {*}[case_port_options]
+repair_timing -hold -hold_margin $hold_margin {*}[missed_hold_options] -max_utilization 70
 repair_timing -setup -max_utilization 70
 detailed_placement
 check_placement -verbose

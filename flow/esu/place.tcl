@@ -38,7 +38,7 @@ foreach port {scan_enable scan_mode scan_clk} {
 
 # The scan enable is held by case analysis here, and would otherwise keep
 # every scan flop as a direct load.
-repair_design -case_ports
+repair_design {*}[case_port_options]
 
 # Long wires to the far lanes and to the north pins are buffered against
 # their budgets here, before the clock tree.

@@ -28,8 +28,8 @@ global_route -verbose -congestion_report_file $report_dir/5_1_grt.congestion.rpt
 estimate_parasitics -global_routing
 read_tree_constraints $func_sdc
 global_route -start_incremental
-repair_design -case_ports -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only -max_utilization 70
+repair_design {*}[case_port_options] -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -hold -hold_margin $routed_hold_margin {*}[missed_hold_options] -max_utilization 70
 repair_timing -setup -max_utilization 70
 detailed_placement
 global_route -end_incremental

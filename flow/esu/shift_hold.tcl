@@ -14,7 +14,7 @@ unset_dont_use $delay_cells
 # and ring registers become same-clock paths with the skew of two trees.
 estimate_parasitics -placement
 read_tree_constraints $shift_sdc
-repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only -max_utilization 70
+repair_timing -hold -hold_margin $routed_hold_margin {*}[missed_hold_options] -max_utilization 70
 detailed_placement
 check_placement -verbose
 

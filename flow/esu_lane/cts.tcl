@@ -111,7 +111,7 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -apply_ndr none
+  {*}[tree_bound_options $clock_max_skew] -apply_ndr none
 
 proc pin_center {iterm} {
   set box [$iterm getBBox]

@@ -15,7 +15,7 @@ LANE_RTL := $(sort $(filter-out rtl/esu_lane_choice.sv,$(wildcard rtl/esu_lane*.
             rtl/esu_sram_256x128.sv rtl/esu_sram_256x64.sv rtl/esu_exp2_rom.sv \
             rtl/esu_clock_gate.sv rtl/esu_sync.sv
 
-LANE_COMMON    := tools/tools.mk flow/common/platform.tcl flow/common/stage.tcl $(LANE_FLOW)/settings.tcl
+LANE_COMMON    := tools/tools.mk tools/layout_options.tcl flow/common/platform.tcl flow/common/stage.tcl $(LANE_FLOW)/settings.tcl
 LANE_LIBS       = $(shell printf 'source flow/common/platform.tcl\nputs [concat $$synthesis_libs $$macro_libs]\n' | tclsh)
 
 # ------------------------------------------------------------------------

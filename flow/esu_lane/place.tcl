@@ -37,8 +37,8 @@ insert_buffer -buffer_cell $port_buffer_cell -net $scan_enable_port -location $e
   -buffer_name scan_enable_port_buffer -net_name scan_enable_buffered
 
 # scan_enable is held by case analysis in this mode, and would keep every
-# scan flop as a load without -case_ports.
-repair_design -case_ports
+# scan flop as a load without its case-port option.
+repair_design {*}[case_port_options]
 
 # ------------------------------------------------------------------------
 # Legalization

@@ -68,7 +68,7 @@ detailed_route -output_drc $drc_report -top_routing_layer $top_routing_layer -ve
 # same wires, and the estimates of global routing miss their hold by up to
 # 20 ps. The last repair therefore works on extracted parasitics, and the
 # router then mends the nets that it touched.
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_parasitics -ext_model_file $extraction_rules {*}[timing_extraction_options]
 foreach corner $repair_corners {
   puts [format "route: extracted, %s setup %.1f ps, hold %.1f ps" $corner \
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
@@ -97,7 +97,7 @@ puts "route: $violations violations after detailed routing"
 # Saved ahead of extraction, which drops the router's patches.
 save_stage $build_dir/5_route.odb
 
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_parasitics -ext_model_file $extraction_rules {*}[timing_extraction_options]
 foreach corner $repair_corners {
   set setup [worst_slack -max -corner $corner]
   set hold  [worst_slack -min -corner $corner]
