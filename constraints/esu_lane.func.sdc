@@ -47,11 +47,12 @@ set outside [at_mean_arrival clk]
 
 # Beat and settings inputs go straight into the lane's port registers, so
 # the top keeps most of the cycle for its router logic. The lane keeps
-# 231 ps, because a port register on a long wire needs its hold padding at
+# 251 ps, because a port register on a long wire needs its hold padding at
 # FF and its setup at SS inside the same window, and 5% derates on both
-# clock paths take 30 ps of it at SS.
+# clock paths take 30 ps of it at SS. At 231 ps, 14 such registers missed
+# setup by up to 4.5 ps while the top met its side with the lane's views.
 set beat_inputs [get_ports {beat_data* beat_node* beat_mask* cfg_leaky_slope* scan_in*}]
-set_input_delay {*}$outside -max 880 $beat_inputs
+set_input_delay {*}$outside -max 860 $beat_inputs
 set_input_delay {*}$outside -min 0   $beat_inputs
 
 # The handshake and the reset also pass gates inside the lane.

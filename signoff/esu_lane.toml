@@ -39,12 +39,12 @@ load_ff = 5.0
 [[timing.port]]
 name = "beat_*"
 modes = ["func"]
-input_ns = [0.0, 0.88]
+input_ns = [0.0, 0.86]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 0.88]
+input_ns = [0.0, 0.86]
 
 [[timing.port]]
 name = "*"
