@@ -26,6 +26,7 @@ R004   top     d0d36bd     placement    -367.1    -407,283   +30.7        45    
 R005   top     dfaf85f     placement    -96.0     -417.7     --           --        --     45,418
 R006   lane    35e764e     sign-off     -4.5      -15.2      +3.3         0         0      52,361
 R007   top     e1010f8     sign-off     met       0          -4.0         0         --     65,529
+R008   lane    cac5d9c     sign-off     +10.6     0          +7.0         0         0      52,308
 =====  ======  ==========  ===========  ========  =========  ===========  ========  =====  ==============
 
 2. Records
@@ -33,10 +34,10 @@ R007   top     e1010f8     sign-off     met       0          -4.0         0     
 
 The records of the runs are in this folder, one file per run that decided
 something: ``R001_first_synthesis.rst``, ``R004_top_placement.rst``,
-``R005_top_restructured.rst``, ``R006_lane_signoff.rst`` and
-``R007_top_signoff.rst``. From R006 on, WNS and hold are sign-off's figures
-on the routed layout with extracted parasitics (hold at the fast corner),
-the DRC column is the sign-off deck's marker count and the cell count is that
-of the final netlist, taps and repair buffers included. Short excerpts of the
-sign-off reports are in ``esu_lane_signoff_excerpt.txt`` and
-``esu_signoff_excerpt.txt``.
+``R005_top_restructured.rst``, ``R006_lane_signoff.rst``,
+``R007_top_signoff.rst`` and ``R008_lane_signoff.rst``. From R006 on, WNS and
+hold are sign-off's figures on the routed layout with extracted parasitics
+(hold at the fast corner), the DRC column is the sign-off deck's marker count
+and the cell count is that of the final netlist, taps and repair buffers
+included. Short excerpts of the sign-off reports are in
+``esu_lane_signoff_excerpt.txt`` and ``esu_signoff_excerpt.txt``.
