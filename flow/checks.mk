@@ -61,13 +61,14 @@ FLAT_TIMING := timeout $(CHECKS_TIMEOUT) $(call run_layout,scripts/flat_timing.t
 # Sign-off's netlists and extracted parasitics are used once both levels
 # have them at the corner. Until then the placed levels are timed with
 # parasitics estimated from placement and ideal clocks.
-flat_extracted = $(and $(wildcard $(SIGNOFF_DIR)/esu/parasitics/$(1).spef),$(wildcard $(SIGNOFF_DIR)/esu_lane/parasitics/$(1).spef))
+flat_spef      = $(SIGNOFF_DIR)/$(2)/parasitics/$(if $(filter slow,$(1)),SS,FF).spef
+flat_extracted = $(and $(wildcard $(call flat_spef,$(1),esu)),$(wildcard $(call flat_spef,$(1),esu_lane)))
 
 flat_arguments = $(strip -corner $(1) -func_sdc $(ESU_FUNC_SDC) -shift_sdc $(ESU_SHIFT_SDC) \
   $(if $(call flat_extracted,$(1)), \
     -parasitics extracted -clocks propagated \
     -top_netlist $(SIGNOFF_DIR)/esu/layout/final.v -lane_netlist $(SIGNOFF_DIR)/esu_lane/layout/final.v \
-    -top_spef $(SIGNOFF_DIR)/esu/parasitics/$(1).spef -lane_spef $(SIGNOFF_DIR)/esu_lane/parasitics/$(1).spef, \
+    -top_spef $(call flat_spef,$(1),esu) -lane_spef $(call flat_spef,$(1),esu_lane), \
     -parasitics estimated -clocks ideal \
     -top_netlist $(ESU_EXPORT) -lane_netlist $(LANE_EXPORT) \
     -top_spef $(CHECKS_DIR)/esu/esu.estimated.spef -lane_spef $(CHECKS_DIR)/lane/esu_lane.estimated.spef))

@@ -81,6 +81,9 @@ if {[dict get $arguments -parasitics] eq "estimated"} {
 set results {}
 foreach mode {func shift} {
   link_flat
+  # Behind built trees the port budgets count from the registers' mean
+  # clock arrival, which the constraints measure only on propagated clocks.
+  set ::clock_tree_built [expr {[dict get $arguments -clocks] eq "propagated"}]
   read_sdc [dict get $arguments -${mode}_sdc]
   if {[dict get $arguments -clocks] eq "propagated"} { set_propagated_clock [all_clocks] }
 
