@@ -169,7 +169,12 @@ def measure(level, design, start_design, masters):
         add("aspect width:height", "%.3f" % ratio, "%.2f +- %d%%" % (target, ASPECT_TOLERANCE * 100),
             abs(ratio - target) <= ASPECT_TOLERANCE * target)
 
+    add("die area", "%.1f um2" % (width * height), "outline for the limits", True)
+
     start = utilization(start_design, masters)
+    cx0, cy0, cx1, cy1 = core_box(start_design)
+    add("starting cell area", "%.1f um2" % (start * (cx1 - cx0) * (cy1 - cy0)),
+        "cells and macros", True)
     add("starting utilization", "%.3f" % start,
         "%.2f +- %.2f" % (UTILIZATION_TARGET, UTILIZATION_TOLERANCE),
         abs(start - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE)
