@@ -59,8 +59,9 @@ every port in shift mode       5 ns               5 ns
 The south edge faces the gather engine's PHY FIFO, which drives the 608-bit
 beat. The north edge faces the descriptor source and the result sink, and the
 west edge the register ring. Signals use M1 to M7. The chip's M8 straps must
-cross the block's M7 straps at the feed points named in the power section of
-the specification, because the block's drop budget assumes them.
+cross the block every 21.6 um from y = 22.68 um, so that they meet the
+block's M7 straps at the feed points named in the power section of the
+specification, because the block's drop budget assumes them.
 
 5. Test
 =======

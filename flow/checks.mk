@@ -104,15 +104,18 @@ measures-esu:
 measures-bad:
 	tests/cases/layout_measures_negative.sh
 
+feed-points-bad:
+	tests/cases/feed_points_negative.sh
+
 # ------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------
 
 OWN_CHECKS := scan-check-lane scan-check-esu flat-timing measures-lane measures-esu \
-              scan-check-bad flat-timing-bad measures-bad
+              feed-check-esu scan-check-bad flat-timing-bad measures-bad feed-points-bad
 
 .PHONY: scan-check-lane scan-check-esu scan-check-bad flat-timing flat-timing-bad \
-        measures-lane measures-esu measures-bad own-checks
+        measures-lane measures-esu measures-bad feed-points-bad own-checks
 
 # Every check runs, so that one run shows every miss.
 own-checks:

@@ -84,6 +84,24 @@ $(ESU_ROUTED_IMAGE): $(ESU_DIR)/6_final.odb $(ESU_FLOW)/picture.tcl
 	magick $(ESU_DIR)/images/6_final.png -filter Box -resize 800x -colors 32 -strip $@
 
 # ------------------------------------------------------------------------
+# Feed points
+# ------------------------------------------------------------------------
+
+# The chip's M8 straps cross the block every 21.6 um from y = 22.68 um. The
+# feed points in signoff/esu.toml are written from the grid's M7 straps by
+# feed-points-esu, and feed-check-esu fails when they no longer match it.
+ESU_FEED_FIRST := 22.68
+ESU_FEED_PITCH := 21.6
+ESU_FEED = python3 scripts/feed_points.py --def $(ESU_DIR)/2_4_power.def --toml signoff/esu.toml \
+  --first $(ESU_FEED_FIRST) --pitch $(ESU_FEED_PITCH)
+
+feed-points-esu: $(ESU_DIR)/2_4_power.odb
+	$(ESU_FEED)
+
+feed-check-esu: $(ESU_DIR)/2_4_power.odb
+	$(ESU_FEED) --check
+
+# ------------------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------------------
 
@@ -109,7 +127,8 @@ $(ESU_HANDOFF)/esu.gds: $(ESU_DIR)/6_final.gds $(ESU_DIR)/6_final.shift.figures 
 
 .PRECIOUS: $(ESU_DIR)/6_final.%.sum
 
-.PHONY: cts-esu route-esu final-esu timing-final-esu picture-routed-esu signoff-esu handoff
+.PHONY: cts-esu route-esu final-esu timing-final-esu picture-routed-esu signoff-esu handoff \
+        feed-points-esu feed-check-esu
 
 cts-esu:   $(ESU_DIR)/4_2_shift_hold.odb
 route-esu: $(ESU_DIR)/5_4_eco_shift.odb
@@ -121,7 +140,7 @@ timing-final-esu: $(ESU_DIR)/6_final.func.figures $(ESU_DIR)/6_final.shift.figur
 picture-routed-esu: $(ESU_ROUTED_IMAGE)
 
 # Sign-off reads the DEF and GDS named in signoff/esu.toml.
-signoff-esu: final-esu timing-final-esu
+signoff-esu: final-esu timing-final-esu feed-check-esu
 	signoff run signoff/esu.toml -j $(ESU_SIGNOFF_JOBS)
 
 handoff: $(ESU_HANDOFF)/esu.gds

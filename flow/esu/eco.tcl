@@ -61,7 +61,7 @@ for {set round 1} {$round <= 3} {incr round} {
   # The scan enable is held by case analysis in both modes, and its tree
   # would be left out without its case-port option.
   repair_design {*}[case_port_options] -slew_margin $slew_margin -cap_margin $slew_margin
-  repair_timing -hold -hold_margin $routed_hold_margin {*}[missed_hold_options] -max_utilization 70
+  repair_timing -hold -hold_margin [dict get $eco_hold_margin $mode] {*}[missed_hold_options] -max_utilization 70
   if {$mode eq "func"} { repair_timing -setup -max_utilization 70 }
   detailed_placement
 

@@ -44,12 +44,20 @@ set sram_halo [expr {$macro_halo / 2}]
 define_pdn_grid -macro -name sram -cells [list $merge_ram $queue_ram] -voltage_domains CORE \
   -halo [lrepeat 4 $sram_halo]
 add_pdn_stripe  -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_m5_pitch -offset 1.0
+add_pdn_stripe  -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch $sram_m6_pitch -offset 1.0
+add_pdn_stripe  -grid sram -layer M7 -width $sram_m7_width -spacing 0.128 -pitch $sram_m7_pitch -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# The lanes bring their grid up to M5 pins, which the M6 straps join.
+# The lanes bring their grid up to M5 pins. Each lane draws about 70 mA,
+# which the drop analysis takes in at the middle of each M5 pin, so the
+# M6 and M7 straps over a lane are far denser and wider than the core's.
 define_pdn_grid -macro -name lane -cells esu_lane -voltage_domains CORE
+add_pdn_stripe  -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch $lane_m6_pitch -offset 1.0
+add_pdn_stripe  -grid lane -layer M7 -width $lane_m7_width -spacing 0.128 -pitch $lane_m7_pitch -offset 1.0
 add_pdn_connect -grid lane -layers {M5 M6}
+add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 

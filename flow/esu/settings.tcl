@@ -47,6 +47,12 @@ set m5_pitch            5.4
 set m6_pitch            10.8
 set m7_pitch            21.6
 set sram_m5_pitch       2.7
+set sram_m6_pitch       2.7
+set sram_m7_pitch       5.4
+set sram_m7_width       0.544
+set lane_m6_pitch       2.7
+set lane_m7_pitch       2.7
+set lane_m7_width       0.544
 
 # --------------------------------------------------------------------------
 # Scan
@@ -78,10 +84,19 @@ set clock_layers        M4-M7
 set clock_buffers       {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer   BUFx12f_ASAP7_75t_R
 set clock_max_skew      40
-set clock_max_slew      55
 set sram_clock_pin      clk
 set hold_margin         5
+
+# A tree built for 55 ps on estimated wires left 15 clock pins at 63 ps on
+# the routed wires, over the 60 ps limit at the typical corner.
+set clock_max_slew      45
+
+# Sign-off's extraction reads hold up to 4 ps worse than the router's on
+# the input ports' padded paths, so the functional repair on extracted
+# wires aims 15 ps past zero. Its hold repair keeps setup, which the shift
+# mode's repair cannot see, so shift and the estimated stages keep 10 ps.
 set routed_hold_margin  10
+set eco_hold_margin     [dict create func 15 shift 10]
 
 # Behind the tree, repair may use SLVT and the HB delay cells, which hold
 # repair needs far fewer of than plain buffers.

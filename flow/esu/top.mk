@@ -176,7 +176,7 @@ congestion-esu: $(ESU_DIR)/3_route.figures
 picture-esu: $(ESU_IMAGE)
 check-esu: $(ESU_DIR)/3_check.func.txt $(ESU_DIR)/3_check.shift.txt
 
-ci-esu: check-esu check-esu-bad timing-esu congestion-esu
+ci-esu: check-esu check-esu-bad timing-esu congestion-esu feed-check-esu feed-points-bad
 	@echo "ci-esu: placed top in $(ESU_DIR)/3_place.def"
 
 clean-esu:
