@@ -76,6 +76,10 @@ proc leaf_nets {root_name} {
 set root_name [lindex $srams 0 1]
 set leaves [leaf_nets $root_name]
 if {![llength $leaves]} { error "cts: no ungated register leaf found for the SRAM clocks" }
+# Each SRAM takes a leaf of its own and a buffer beside its clock pin, so
+# that the leaf drives one small input. Two SRAM pins on one BUFx4 leaf
+# left 20 clock pins at 155 ps of slew.
+set taken {}
 foreach entry $srams {
   lassign $entry inst root_name
   set pin [$inst findITerm $sram_clock_pin]
@@ -84,13 +88,21 @@ foreach entry $srams {
   set best_distance 1e18
   foreach leaf $leaves {
     lassign $leaf net leaf_x leaf_y
+    if {[$net getName] in $taken} continue
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
+  if {$best eq ""} { error "cts: no free register leaf for [$inst getName]" }
+  lappend taken [$best getName]
   $pin connect $best
+  set label [string map {\\ {} [ _ ] _ . _} [$inst getName]]
+  insert_buffer -buffer_cell $sram_clock_buffer -net [$best getName] \
+    -load_pins [get_pins "[$inst getName]/$sram_clock_pin"] \
+    -location [list [to_microns $x] [to_microns $y]] \
+    -buffer_name ${label}_clock_buffer -net_name ${label}_clock
   puts [format "cts: %s clock on %s, %.1f um from its driver" [$inst getName] [$best getName] [to_microns $best_distance]]
 }
 

@@ -61,6 +61,24 @@ add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
+# Where a lane or SRAM grid meets the core grid, pdngen adds single-row V6
+# arrays at the edges of some M6 and M7 crossings, 8 nm from the cuts of the
+# crossing's own array, which breaks the V6 spacing rule. The crossing's own
+# array joins the straps, so the single-row arrays are removed.
+set single_rows 0
+foreach net {VDD VSS} {
+  foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+      if {[string match via6_7_*_48_1_2_* [[$box getBlockVia] getName]]} {
+        odb::dbSBox_destroy $box
+        incr single_rows
+      }
+    }
+  }
+}
+puts "power: $single_rows single-row V6 arrays removed"
+
 # --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------

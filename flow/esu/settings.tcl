@@ -85,6 +85,7 @@ set clock_buffers       {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 set clock_root_buffer   BUFx12f_ASAP7_75t_R
 set clock_max_skew      40
 set sram_clock_pin      clk
+set sram_clock_buffer   BUFx8_ASAP7_75t_R
 set hold_margin         5
 
 # A tree built for 55 ps on estimated wires left 15 clock pins at 63 ps on
