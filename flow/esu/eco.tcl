@@ -34,16 +34,22 @@ for {set round 1} {$round <= 3} {incr round} {
   # wires, so the router aims at 220 ps.
   set_max_transition $default_max_slew [current_design]
 
-  with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
-  set limit_misses [regexp -all {VIOLATED} $limits]
-  puts "eco $mode round $round: $limit_misses slew and capacitance misses"
-  set clean [expr {$limit_misses == 0}]
+  set clean 1
   foreach corner {slow fast} {
     set setup [worst_slack -corner $corner -max]
     set hold  [worst_slack -corner $corner -min]
     puts [format "eco %s round %d %s: setup %.1f ps, hold %.1f ps" $mode $round $corner $setup $hold]
     if {$hold < 0 || ($mode eq "func" && $setup < 0)} { set clean 0 }
   }
+
+  # Case analysis holds scan_enable in both modes and hides its tree from
+  # the slew check, while sign-off checks every pin. Slew and capacitance
+  # are checked and repaired with it lifted (24 SE pins at 351 ps in R010).
+  unset_case_analysis [get_ports $scan_enable_port]
+  with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+  set limit_misses [regexp -all {VIOLATED} $limits]
+  puts "eco $mode round $round: $limit_misses slew and capacitance misses"
+  if {$limit_misses} { set clean 0 }
   if {$clean} {
     global_route -end_incremental
     break
@@ -58,9 +64,9 @@ for {set round 1} {$round <= 3} {incr round} {
     dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   }
 
-  # The scan enable is held by case analysis in both modes, and its tree
-  # would be left out without its case-port option.
-  repair_design {*}[case_port_options] -slew_margin $slew_margin -cap_margin $slew_margin
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  read_tree_constraints $sdc
+  set_max_transition $default_max_slew [current_design]
   repair_timing -hold -hold_margin [dict get $eco_hold_margin $mode] {*}[missed_hold_options] -max_utilization 70
   if {$mode eq "func"} { repair_timing -setup -max_utilization 70 }
   detailed_placement
