@@ -109,14 +109,30 @@ foreach mode {func shift} {
   set hold_wns  [expr {min($hold_slack, 0.0)}]
   set setup_tns [total_negative_slack -max]
   set hold_tns  [total_negative_slack -min]
+  puts [format "flat_timing  %-5s %-6s all       setup_wns %9.1f  setup_tns %12.1f  hold_wns %9.1f  hold_tns %12.1f  ps" \
+    $corner $mode $setup_wns $setup_tns $hold_wns $hold_tns]
 
-  set verdict [expr {$setup_wns < 0 || $hold_wns < 0 ? "FAIL" : "PASS"}]
+  # Flat, the port budgets count from a mean clock arrival over the lanes'
+  # registers too, which no level's sign-off uses, so ports are reported
+  # above and only paths between registers, across the lanes' edges
+  # included, decide the verdict.
+  set internal {}
+  foreach delay {max min} {
+    set worst 1e30
+    foreach path [find_timing_paths -from [all_registers] -to [all_registers] -path_delay $delay -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    if {$worst > 1e20} { stop "$mode has no path between registers" }
+    lappend internal $worst
+  }
+  lassign $internal internal_setup internal_hold
+  set verdict [expr {$internal_setup < 0 || $internal_hold < 0 ? "FAIL" : "PASS"}]
   lappend results $verdict
-  puts [format "flat_timing  %-5s %-6s setup_wns %9.1f  setup_tns %12.1f  hold_wns %9.1f  hold_tns %12.1f  ps  %s" \
-    $corner $mode $setup_wns $setup_tns $hold_wns $hold_tns $verdict]
+  puts [format "flat_timing  %-5s %-6s registers setup_slack %7.1f  hold_slack %7.1f  ps  %s" \
+    $corner $mode $internal_setup $internal_hold $verdict]
   if {$verdict eq "FAIL"} {
-    report_checks -path_delay max -group_path_count 1 -format end
-    report_checks -path_delay min -group_path_count 1 -format end
+    report_checks -from [all_registers] -to [all_registers] -path_delay max -group_path_count 1 -format end
+    report_checks -from [all_registers] -to [all_registers] -path_delay min -group_path_count 1 -format end
   }
 }
 

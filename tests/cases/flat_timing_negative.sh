@@ -36,7 +36,7 @@ expect_failure() {
 cp constraints/esu.func.sdc "$build/tree/constraints/"
 patch -s -d "$build/tree" -p1 < tests/cases/flat_timing_short_clock.patch
 short_clock=$(sed -E "s|-func_sdc [^ ]+|-func_sdc $build/tree/constraints/esu.func.sdc|" <<< "$good_arguments")
-expect_failure short_clock 'func +setup_wns +-[0-9]{3,}\.[0-9].*FAIL' "$short_clock"
+expect_failure short_clock 'func +registers setup_slack +-[0-9]{3,}\.[0-9].*FAIL' "$short_clock"
 
 # Lane parasitics missing
 no_spef=$(sed -E "s|-lane_spef [^ ]+|-lane_spef $build/missing.spef|" <<< "$good_arguments")
