@@ -78,7 +78,8 @@
       "+test=both_resets",
       "+test=mismatch",
       "+test=lanes",
-      "+test=scaling"
+      "+test=scaling",
+      "+test=scan"
     ],
     "timescale": "1ns/1ps"
   },
