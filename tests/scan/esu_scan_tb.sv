@@ -16,6 +16,36 @@ module esu_scan_tb;
     .scan_out   (scan_out)
   );
 
+  // Data inputs take new random values after every shift edge. With
+  // scan_enable at 1 every flop loads SI, so the chains must shift exactly
+  // whatever reaches the D pins.
+  logic         edge_valid;
+  logic [607:0] edge_data;
+  logic         node_valid;
+  logic [63:0]  node_desc;
+  logic         result_ready;
+  logic [4:0]   ring_node_id;
+  logic         ring_in_valid;
+  logic [47:0]  ring_in_flit;
+
+  task automatic draw_inputs();
+    for (int word = 0; word < 19; word++) edge_data[word*32 +: 32] = $urandom;
+    node_desc     = {$urandom, $urandom};
+    ring_in_flit  = {$urandom, $urandom};
+    ring_node_id  = $urandom;
+    edge_valid    = $urandom;
+    node_valid    = $urandom;
+    result_ready  = $urandom;
+    ring_in_valid = $urandom;
+  endtask
+
+  initial draw_inputs();
+
+  always @(posedge scan_clk) begin
+    #100;
+    draw_inputs();
+  end
+
   // The functional clocks are stopped and the resets released.
   esu dut (
     .clk            (1'b0),
@@ -25,20 +55,20 @@ module esu_scan_tb;
     .scan_enable    (1'b1),
     .scan_in        (scan_in),
     .scan_out       (scan_out),
-    .edge_valid     (1'b0),
-    .edge_data      ('0),
+    .edge_valid     (edge_valid),
+    .edge_data      (edge_data),
     .edge_ready     (),
-    .node_valid     (1'b0),
-    .node_desc      ('0),
+    .node_valid     (node_valid),
+    .node_desc      (node_desc),
     .node_ready     (),
     .result_valid   (),
     .result_data    (),
-    .result_ready   (1'b0),
+    .result_ready   (result_ready),
     .ring_clk       (1'b0),
     .ring_rst_n     (1'b1),
-    .ring_node_id   ('0),
-    .ring_in_valid  (1'b0),
-    .ring_in_flit   ('0),
+    .ring_node_id   (ring_node_id),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_flit   (ring_in_flit),
     .ring_out_valid (),
     .ring_out_flit  ()
   );
