@@ -6,7 +6,7 @@
 # Arguments
 # ------------------------------------------------------------------------
 
-array set option {blackbox {} stages {} threads 1}
+array set option {blackbox {} stages {} threads 1 keep {}}
 if {[llength $argv] % 2} { error "synth.tcl: options come in pairs: $argv" }
 foreach {key value} $argv {
   set option([string trimleft $key -]) $value
@@ -46,6 +46,12 @@ foreach line [split [read $list_file] \n] {
   }
 }
 close $list_file
+
+# A module kept whole is built where it stands, with its ports as written,
+# so that a later change can be patched in at its pins.
+if {[llength $option(keep)]} {
+  set_keep_hierarchy -in_place {*}$option(keep)
+}
 
 set read_options [list -top $option(top)]
 foreach folder $include_dirs { lappend read_options -include $folder }

@@ -13,9 +13,9 @@ EQUIV_JOB     := tools/eqcheck/job.yaml.in
 # Synthesis
 # ------------------------------------------------------------------------
 
-# $(call synthesize,top,file list,sdc,netlist,black boxes,threads,stages folder)
+# $(call synthesize,top,file list,sdc,netlist,black boxes,threads,stages folder,kept modules)
 synthesize = $(SYNTH) $(SYNTH_SCRIPT) -top $(1) -files $(2) -sdc $(3) -out $(4) \
-  -blackbox "$(5)" -threads $(6) -stages "$(7)"
+  -blackbox "$(5)" -threads $(6) -stages "$(7)" -keep "$(8)"
 
 # $(call write_reference,top,sources,reference,libraries)
 write_reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(4)) -o $(3) \
