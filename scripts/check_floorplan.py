@@ -155,10 +155,9 @@ def check_utilization(design, sizes, figures, settings):
 
 def check_outline(design, settings):
     x0, y0, x1, y1 = design["die"]
-    ratio = (y1 - y0) / (x1 - x0)
-    target = float(settings["height_over_width"][0])
-    ok = abs(ratio - target) <= 0.02 * target
-    return ok, "height over width %.3f, target %.2f" % (ratio, target)
+    ratio_width, ratio_height = (int(value) for value in settings["outline_ratio"])
+    ok = (x1 - x0) * ratio_height == (y1 - y0) * ratio_width
+    return ok, "width over height %.6f, target exactly %d:%d" % ((x1 - x0) / (y1 - y0), ratio_width, ratio_height)
 
 
 def macros_of(design):

@@ -86,6 +86,42 @@ set site_name     asap7sc7p5t
 set macro_grid_x  0.432
 set macro_grid_y  2.160
 
+# Die of an exact width to height ratio on the site and row grid
+# Every candidate is a whole number of sites wide and of rows high, so the
+# core inside a margin of whole rows and sites stays on the grid too. The
+# candidate whose core comes nearest the target utilization is taken.
+set site_width_nm  54
+set row_height_nm  270
+
+proc gcd {a b} { expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]} }
+
+proc exact_outline {area target_utilization ratio margin least_height} {
+  global site_width_nm row_height_nm
+  lassign $ratio ratio_width ratio_height
+  set sites [expr {$row_height_nm * $ratio_width}]
+  set rows  [expr {$site_width_nm * $ratio_height}]
+  set common [gcd $sites $rows]
+  set step_width  [expr {$sites / $common * $site_width_nm}]
+  set step_height [expr {$rows / $common * $row_height_nm}]
+
+  set best {}
+  set best_error 1.0
+  set start [expr {max(1, int(sqrt($area / $target_utilization / $step_width / $step_height) * 1000) - 20)}]
+  for {set step $start} {$step < $start + 40} {incr step} {
+    set width  [expr {$step * $step_width / 1000.0}]
+    set height [expr {$step * $step_height / 1000.0}]
+    if {$height < $least_height} { continue }
+    set utilization [expr {$area / (($width - 2 * $margin) * ($height - 2 * $margin))}]
+    set error [expr {abs($utilization - $target_utilization)}]
+    if {$error < $best_error} {
+      set best [list $width $height $utilization]
+      set best_error $error
+    }
+  }
+  if {$best eq {}} { error "no outline of ratio $ratio fits the area $area" }
+  return $best
+}
+
 proc make_platform_tracks {} {
   global platform_dir
   source $platform_dir/openRoad/make_tracks.tcl

@@ -27,12 +27,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width  [expr {$macro_grid_x * ceil(sqrt($core_area * $width_over_height) / $macro_grid_x)}]
-set core_height [expr {$macro_grid_y * ceil($core_area / $core_width / $macro_grid_y)}]
-set die_width   [expr {$core_width  + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+lassign [exact_outline [expr {$cell_area + $macro_area}] $target_utilization $outline_ratio $core_margin 0] \
+  die_width die_height utilization
+set core_width  [expr {$die_width  - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 
 puts [format "floorplan: cells %.0f um2, macros and lanes %.0f um2" $cell_area $macro_area]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.3f" \

@@ -19,7 +19,7 @@ set_thread_count 6
 # --------------------------------------------------------------------------
 
 set target_utilization  0.52
-set width_over_height   2.0
+set outline_ratio       {2 1}
 set core_margin         2.16
 set south_band          35.0
 set channel_max         12.0

@@ -164,7 +164,7 @@ $(ESU_IMAGE): $(ESU_DIR)/3_place.odb $(ESU_FLOW)/picture.tcl
 .PRECIOUS: $(ESU_DIR)/3_place.%.sum $(ESU_DIR)/3_check.%.sum
 
 .PHONY: synth-esu floorplan-esu place-esu timing-esu congestion-esu picture-esu \
-        check-esu check-esu-bad ci-esu clean-esu
+        check-esu check-esu-bad outline-esu ci-esu clean-esu
 
 synth-esu: $(ESU_DIR)/1_synth.v
 floorplan-esu: $(ESU_DIR)/2_5_scan_swap.odb
@@ -176,7 +176,13 @@ congestion-esu: $(ESU_DIR)/3_route.figures
 picture-esu: $(ESU_IMAGE)
 check-esu: $(ESU_DIR)/3_check.func.txt $(ESU_DIR)/3_check.shift.txt
 
-ci-esu: check-esu check-esu-bad timing-esu congestion-esu feed-check-esu feed-points-bad
+# The die is exactly 2:1 on the site and row grid, and a die one row too
+# tall must fail.
+outline-esu: $(ESU_DIR)/2_1_floorplan.odb
+	python3 scripts/check_outline.py --def $(ESU_DIR)/2_1_floorplan.def --ratio 2:1
+	! python3 scripts/check_outline.py --def tests/cases/outline_bad/esu.def --ratio 2:1
+
+ci-esu: check-esu check-esu-bad outline-esu timing-esu congestion-esu feed-check-esu feed-points-bad
 	@echo "ci-esu: placed top in $(ESU_DIR)/3_place.def"
 
 clean-esu:

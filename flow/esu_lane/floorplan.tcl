@@ -49,29 +49,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Die of width w and height r*w around a core of the target area:
-# (w - 2m)(r*w - 2m) = A
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set r $height_over_width
-set m $core_margin
-set b [expr {-2.0 * $m * ($r + 1)}]
-set c [expr {4.0 * $m * $m - $core_target}]
-set die_width  [expr {(-$b + sqrt($b * $b - 4 * $r * $c)) / (2 * $r)}]
-
 # The west SRAM stack and a band of rows above and below it set a floor.
+set m $core_margin
 lassign [master_size $feature_ram] feature_width feature_height
 lassign [master_size $descriptor_ram] descriptor_width descriptor_height
 set stack_gap    [expr {ceil(2 * $macro_halo / $macro_grid_y) * $macro_grid_y}]
 set stack_height [expr {$feature_height + $stack_gap + $descriptor_height}]
 set least_height [expr {$stack_height + 2 * ($m + $macro_halo + $macro_grid_y)}]
-if {$r * $die_width < $least_height} {
-  puts "floorplan: outline raised to fit the SRAM stack"
-  set die_width [expr {$least_height / $r}]
-}
 
-set die_width  [expr {round($die_width / $macro_grid_x) * $macro_grid_x}]
-set die_height [expr {round($r * $die_width / $macro_grid_y) * $macro_grid_y}]
-set die_height [expr {max($die_height, ceil($least_height / $macro_grid_y) * $macro_grid_y)}]
+lassign [exact_outline [expr {$cell_area + $macro_area}] $target_utilization $outline_ratio $m $least_height] \
+  die_width die_height
 
 set core_box [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site $site_name

@@ -110,7 +110,7 @@ $(LANE_DIR)/equiv/report.json: $(LANE_DIR)/1_synth.v $(LANE_DIR)/equiv/in/ref.v 
 
 .PHONY: synth-lane floorplan-lane pins-lane power-lane scan-swap-lane global-place-lane \
         scan-stitch-lane place-lane timing-lane congestion-lane image-lane check-floorplan-lane \
-        check-floorplan-bad check-constraints-bad equiv-lane ci-lane clean-lane
+        check-floorplan-bad check-constraints-bad outline-lane equiv-lane ci-lane clean-lane
 
 synth-lane:        $(LANE_DIR)/1_synth.v
 floorplan-lane:    $(LANE_DIR)/2_1_floorplan.odb
@@ -143,7 +143,13 @@ check-floorplan-bad:
 	! python3 scripts/check_floorplan.py --def tests/cases/check_floorplan_bad/lane.def \
 	  --figures tests/cases/check_floorplan_bad/floorplan.figures --settings $(LANE_FLOW)/settings.tcl
 
-ci-lane: timing-lane $(LANE_DIR)/3_checks.figures check-floorplan-lane check-floorplan-bad check-constraints-bad
+# The die is exactly 3:2 on the site and row grid, and a die one row too
+# tall must fail.
+outline-lane: $(LANE_DIR)/2_1_floorplan.odb
+	python3 scripts/check_outline.py --def $(LANE_DIR)/2_1_floorplan.def --ratio 2:3
+	! python3 scripts/check_outline.py --def tests/cases/outline_bad/esu_lane.def --ratio 2:3
+
+ci-lane: timing-lane $(LANE_DIR)/3_checks.figures check-floorplan-lane check-floorplan-bad check-constraints-bad outline-lane
 	@echo "ci-lane: placed lane in $(LANE_DIR)/3_place.def"
 
 clean-lane:

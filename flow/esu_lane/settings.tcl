@@ -18,7 +18,7 @@ set_thread_count 6
 # ------------------------------------------------------------------------
 
 set target_utilization  0.52
-set height_over_width   1.5
+set outline_ratio       {2 3}
 set core_margin         2.16
 set macro_halo          2.0
 set feature_ram         fakeram_256x128
