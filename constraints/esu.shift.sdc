@@ -74,5 +74,7 @@ set_false_path -hold -from $reset_inputs
 # takes SI, so the core's settings capture registers load nothing on D.
 # Their D pins still get a hold check from the ring node's word across the
 # two trees, which lie over 200 ps apart at the slow corner. That check is
-# cut, and the chain links between the trees keep theirs.
+# cut, and the chain links between the trees keep theirs. The top's scan
+# shift check (scripts/scan_shift_check.sh, tests/scan/esu_scan_capture_check.sv)
+# asserts at every shift edge that each of these flops loads its SI source.
 set_false_path -hold -to [get_pins {u_settings.captured_word*/D}]

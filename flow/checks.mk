@@ -36,18 +36,23 @@ ESU_EXPORT  := $(CHECKS_DIR)/esu/esu.v
 # Scan shift
 # ------------------------------------------------------------------------
 
-SCAN_BENCH := tests/scan/esu_scan_driver.sv tests/scan/esu_lane_scan_tb.sv tests/scan/esu_scan_tb.sv
+SCAN_BENCH := tests/scan/esu_scan_driver.sv tests/scan/esu_lane_scan_tb.sv tests/scan/esu_scan_tb.sv \
+              tests/scan/esu_scan_capture_check.sv
 
 scan-check-lane: $(LANE_EXPORT) $(SCAN_BENCH)
 	scripts/scan_shift_check.sh --level lane --build $(CHECKS_DIR)/scan_lane \
 	  --netlist $(LANE_EXPORT) --chains $(CHECKS_DIR)/lane/esu_lane.chains \
 	  --figures build/esu_lane/3_2_scan_stitch.figures
 
-scan-check-esu: $(LANE_EXPORT) $(ESU_EXPORT) $(SCAN_BENCH)
+# The top's run also checks each settings capture flop against its scan-in
+# source, and then must fail two netlists with one capture flop broken.
+scan-check-esu: $(LANE_EXPORT) $(ESU_EXPORT) $(SCAN_BENCH) scripts/scan_capture_map.py
 	scripts/scan_shift_check.sh --level esu --build $(CHECKS_DIR)/scan_esu \
 	  --netlist $(ESU_EXPORT) --chains $(CHECKS_DIR)/esu/esu.chains \
 	  --lane-netlist $(LANE_EXPORT) --lane-chains $(CHECKS_DIR)/lane/esu_lane.chains \
 	  --figures build/esu/3_2_scan_stitch.figures
+	tests/cases/scan_capture_negative.sh $(ESU_EXPORT) $(CHECKS_DIR)/esu/esu.chains \
+	  $(LANE_EXPORT) $(CHECKS_DIR)/lane/esu_lane.chains
 
 scan-check-bad: $(LANE_EXPORT) $(SCAN_BENCH)
 	tests/cases/scan_shift_negative.sh $(LANE_EXPORT) $(CHECKS_DIR)/lane/esu_lane.chains

@@ -131,6 +131,24 @@ if [ -n "$figures" ]; then
 fi
 
 # ------------------------------------------------------------------------
+# Settings capture map
+# ------------------------------------------------------------------------
+
+# The shift constraints cut hold into the D pins of the top's settings
+# capture flops. Each of them is checked against the chain element that
+# drives its SI pin, found in the netlist under test.
+capture_flops=0
+if [ "$level" = esu ]; then
+  capture_map=$build/esu_scan_capture_map.sv
+  python3 scripts/scan_capture_map.py --netlist "$netlist" --flops u_settings.captured_word \
+    --scope esu_scan_tb.dut --clock esu_scan_tb.scan_clk --enable esu_scan_tb.dut.scan_enable \
+    --out "$capture_map" > "$build/capture_map.log" 2>&1 || { cat "$build/capture_map.log" >&2; fail "no settings capture map"; }
+  capture_flops=$(sed -n 's/^scan_capture_map: \([0-9]*\) flops.*/\1/p' "$build/capture_map.log")
+  [ "${capture_flops:-0}" -gt 0 ] || fail "the settings capture map lists no flops"
+  echo "settings capture flops: $capture_flops"
+fi
+
+# ------------------------------------------------------------------------
 # Cell models
 # ------------------------------------------------------------------------
 
@@ -169,6 +187,10 @@ list=$build/files.f
   [ -n "$lane_netlist" ] && echo "$lane_netlist"
   grep -E '^models/' rtl/esu_files.f
   echo tests/scan/esu_scan_driver.sv
+  if [ "$level" = esu ]; then
+    echo tests/scan/esu_scan_capture_check.sv
+    echo "$capture_map"
+  fi
   echo "tests/scan/$bench_top.sv"
 } > "$list"
 
@@ -183,10 +205,19 @@ timeout "$time_limit" bash -c '. tools/sim.sh; sim_four_state "$@"' sim \
 # ------------------------------------------------------------------------
 
 grep -E '^SCAN' "$log" | head -n 40 || true
+grep -E 'SCAN CAPTURE .* loaded' "$log" | head -n 10 || true
 elapsed=$(( $(date +%s) - start ))
 [ "$status" -ne 124 ] || fail "the simulation passed the limit of $time_limit s"
 if [ "$status" -ne 0 ] || ! grep -q '^SCAN SHIFT CHECK PASS' "$log"; then
   grep -q 'SCAN SHIFT CHECK' "$log" || tail -n 20 "$log" >&2
   fail "$level run ended with status $status after $elapsed s"
+fi
+
+# Every mapped flop must report, and none may fail.
+if [ "$capture_flops" -gt 0 ]; then
+  reported=$(grep -c '^SCAN CAPTURE .* checked' "$log" || true)
+  [ "$reported" -eq "$capture_flops" ] || fail "$reported of $capture_flops settings capture flops reported"
+  ! grep -q '^SCAN CAPTURE FAIL' "$log" || fail "a settings capture flop did not load its scan-in source"
+  echo "settings capture: $capture_flops flops loaded their scan-in source at every known edge"
 fi
 echo "scan_shift_check: PASS ($level, $chain_count chains, $elapsed s)"

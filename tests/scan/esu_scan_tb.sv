@@ -73,4 +73,10 @@ module esu_scan_tb;
     .ring_out_flit  ()
   );
 
+  // Settings capture flops
+  // The shift constraints cut the hold check into their D pins, which is
+  // safe only while each of them loads its scan-in source at every edge.
+  // The map of sources is written from the netlist under test.
+  esu_scan_capture_map u_capture_map ();
+
 endmodule
