@@ -43,6 +43,7 @@ ci-own:
 	bash tests/cases/trace_negative.sh
 	bash scripts/reset_x_check.sh
 	bash tests/cases/reset_x_negative.sh
+	bash tests/cases/assertions_negative.sh
 	bash tests/model_check.sh
 
 # ------------------------------------------------------------------------

@@ -199,4 +199,55 @@ module esu_lane #(
 
   assign scan_out = 4'd0;
 
+`ifndef SYNTHESIS
+  // Checks start once the reset has been held for four cycles, because a
+  // run from an unknown state clocks random values, the reset synchronizer's
+  // own included, before the reset takes effect.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // Edges in the lane
+  // The queued count is the edges received less the credits returned, as
+  // the top counts it one cycle later. A credit must follow an edge that
+  // entered the scale stages.
+  int received;
+  int loaded;
+  int credited;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      received <= 0;
+      loaded   <= 0;
+      credited <= 0;
+    end else begin
+      received <= received + $countones(beat_mask);
+      loaded   <= loaded + 32'(scale_load);
+      credited <= credited + 32'(credit_taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_armed) begin
+      assert (received - credited <= 512)
+        else $error("esu_lane: queued count %0d above 512", received - credited);
+      assert (credited <= loaded)
+        else $error("esu_lane: %0d credits returned for %0d edges into the scale stages", credited, loaded);
+    end
+  end
+`endif
+
 endmodule

@@ -407,8 +407,26 @@ module esu_lane_input (
       checks_armed <= 1'b1;
     end
   end
+
+  // Router's staging model
+  // Rebuilt from the port register, it is the router's model of the cycle
+  // before. The edges in the score stage and in staging may exceed it by
+  // one, a held split edge, and never by more.
+  logic [4:0] staging_model;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staging_model <= 5'd0;
+    end else begin
+      staging_model <= staging_model - 5'(staging_model != 5'd0) + 5'($countones(port_mask));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed) begin
+      assert (32'(score_count) + 32'(stage_count) <= 32'(staging_model) + 1)
+        else $error("esu_lane_input: staging fill %0d above the router's model %0d by more than one",
+                    32'(score_count) + 32'(stage_count), staging_model);
       assert (32'(stage_base) + 32'(written_count) <= DEPTH)
         else $error("esu_lane_input: staging overflow");
       assert (fill_hot == (DEPTH+1)'(1) << stage_count)

@@ -971,4 +971,89 @@ module esu_merge (
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start once the reset has been held for four cycles, because a
+  // run from an unknown state clocks random values, the reset synchronizer's
+  // own included, before the reset takes effect.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // Words of the select stage
+  // Every load of an intake register gives its content a new number, and
+  // every issued segment one of its own. A segment that the select stage
+  // reads from an intake must find there the number that it was issued
+  // with, and one read from the held copy must be the one that was copied.
+  int intake_number [4];
+  int issued;
+  int access_number;
+  int access_segment;
+  int select_number;
+  int select_segment;
+  int held_segment;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (part_ready[k]) begin
+        intake_number[k] <= intake_number[k] + 1;
+      end
+    end
+    if (op_issue) begin
+      issued         <= issued + 1;
+      access_number  <= intake_number[issue_lane[op_slot]];
+      access_segment <= issued;
+    end
+    if (access_move) begin
+      select_number  <= access_number;
+      select_segment <= access_segment;
+    end
+    if (held_forward) begin
+      held_segment <= access_segment;
+    end else if (held_capture) begin
+      held_segment <= select_segment;
+    end
+  end
+
+  // A partial is taken only into a free intake, for an open node of its
+  // kind, and for an entry that holds no partial yet.
+  logic [5:0] node_entry [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      node_entry[k] = intake_split[k] ? intake_tag[k] - 6'(k) : intake_tag[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n && checks_armed) begin
+      for (int k = 0; k < 4; k++) begin
+        assert (!(part_ready[k] && intake_valid[k] && !intake_release[k]))
+          else $error("esu_merge: lane %0d partial taken over one still held", k);
+        assert (!(offered[k] && loading[k]) ||
+                (entry_open[node_entry[k]] && entry_split[node_entry[k]] == intake_split[k] &&
+                 !entry_empty[node_entry[k]] && !entry_stored[intake_tag[k]]))
+          else $error("esu_merge: lane %0d partial for entry %0d, which cannot take it", k, intake_tag[k]);
+      end
+      assert (!(select_valid && !select_held && !select_from_memory && !select_empty &&
+                intake_number[select_lane] != select_number))
+        else $error("esu_merge: select stage reads lane %0d's intake after it was reloaded", select_lane);
+      assert (!(select_valid && select_held && held_segment != select_segment))
+        else $error("esu_merge: select stage reads a held copy of another segment");
+    end
+  end
+`endif
+
 endmodule
