@@ -31,6 +31,8 @@ R009   top     1e13c84     sign-off     met       0          met          0     
 R010   top     7748e21     sign-off     met       0          --           0         --     --
 R011   top     0c00673     sign-off     +0.5      0          +10.6        0         0      67,488
 R012   lane    8bcacae     sign-off     +10.6     0          +7.0         0         0      52,308
+R013   top     9b197d5     mutants      --        --         --           --        --     --
+R013   lane    9b197d5     mutants      --        --         --           --        --     --
 =====  ======  ==========  ===========  ========  =========  ===========  ========  =====  ==============
 
 2. Records
@@ -40,7 +42,8 @@ The records of the runs are in this folder, one file per run that decided
 something: ``R001_first_synthesis.rst``, ``R004_top_placement.rst``,
 ``R005_top_restructured.rst``, ``R006_lane_signoff.rst``,
 ``R007_top_signoff.rst``, ``R008_lane_signoff.rst``, ``R009_top_grid.rst``,
-``R010_top_clock.rst``, ``R011_top_signoff.rst`` and ``R012_lane_bench.rst``.
+``R010_top_clock.rst``, ``R011_top_signoff.rst``, ``R012_lane_bench.rst`` and
+``R013_assertions.rst``.
 From R006 on, WNS and hold are sign-off's figures on the routed layout with
 extracted parasitics (hold at the fast corner), the DRC column is the sign-off
 deck's marker count outside the rules that stock blocks also break, "met"
