@@ -40,9 +40,13 @@ in the cycle in which it asserts a reset.
 ==============
 
 Every port is registered inside the block. The budgets below count from the
-mean clock arrival at the port registers, so the chip's clock tree must
-deliver ``clk`` to the block pin with the insertion delay that the block's
-Liberty view states.
+clock arrival at one reference register of the top. It is the top's own
+register whose arrival lies nearest the mean arrival over the top's own
+registers at the corner, and the lanes' registers take no part in that mean.
+Sign-off of the top and the flat timing check of both levels pick the
+reference by this rule. The chip's clock tree must therefore deliver ``clk``
+to the block pin with the insertion delay that the block's Liberty view
+states.
 
 =============================  =================  ==================
 Ports                          Input budget       Output budget

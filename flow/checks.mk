@@ -4,7 +4,11 @@
 
 CHECKS_DIR     := build/checks
 CHECKS_TIMEOUT := 1800
-SIGNOFF_DIR    := build/signoff
+
+# Flat timing reads the routed levels from CHECK_BUILD, which may name a
+# copy of a build elsewhere. It only reads it.
+CHECK_BUILD    ?= build
+SIGNOFF_DIR    := $(CHECK_BUILD)/signoff
 
 # ------------------------------------------------------------------------
 # Layouts under check
@@ -60,21 +64,24 @@ FLAT_TIMING := timeout $(CHECKS_TIMEOUT) $(call run_layout,scripts/flat_timing.t
 
 # Sign-off's netlists and extracted parasitics are used once both levels
 # have them at the corner. Until then the placed levels are timed with
-# parasitics estimated from placement and ideal clocks.
+# parasitics estimated from placement and ideal clocks. A build kept without
+# sign-off's netlist gives the flow's final netlist of the same layout.
+flat_netlist   = $(firstword $(wildcard $(SIGNOFF_DIR)/$(1)/layout/final.v) $(CHECK_BUILD)/$(1)/6_final.v)
 flat_spef      = $(SIGNOFF_DIR)/$(2)/parasitics/$(if $(filter slow,$(1)),SS,FF).spef
 flat_extracted = $(and $(wildcard $(call flat_spef,$(1),esu)),$(wildcard $(call flat_spef,$(1),esu_lane)))
+flat_exports   = $(if $(and $(call flat_extracted,slow),$(call flat_extracted,fast)),,$(LANE_EXPORT) $(ESU_EXPORT))
 
 flat_arguments = $(strip -corner $(1) -func_sdc $(ESU_FUNC_SDC) -shift_sdc $(ESU_SHIFT_SDC) \
   $(if $(call flat_extracted,$(1)), \
     -parasitics extracted -clocks propagated \
-    -top_netlist $(SIGNOFF_DIR)/esu/layout/final.v -lane_netlist $(SIGNOFF_DIR)/esu_lane/layout/final.v \
+    -top_netlist $(call flat_netlist,esu) -lane_netlist $(call flat_netlist,esu_lane) \
     -top_spef $(call flat_spef,$(1),esu) -lane_spef $(call flat_spef,$(1),esu_lane), \
     -parasitics estimated -clocks ideal \
     -top_netlist $(ESU_EXPORT) -lane_netlist $(LANE_EXPORT) \
     -top_spef $(CHECKS_DIR)/esu/esu.estimated.spef -lane_spef $(CHECKS_DIR)/lane/esu_lane.estimated.spef))
 
 # Both corners run, each in a session of its own, before the result.
-flat-timing: $(LANE_EXPORT) $(ESU_EXPORT)
+flat-timing: $(flat_exports)
 	@mkdir -p $(CHECKS_DIR)/logs
 	@status=0; \
 	for corner in slow fast; do \
@@ -86,8 +93,9 @@ flat-timing: $(LANE_EXPORT) $(ESU_EXPORT)
 	done; \
 	exit $$status
 
-flat-timing-bad: $(LANE_EXPORT) $(ESU_EXPORT)
-	tests/cases/flat_timing_negative.sh "$(FLAT_TIMING)" "$(call flat_arguments,slow)"
+# The bad inputs are timed at the fast corner, where the good ones pass.
+flat-timing-bad: $(flat_exports)
+	tests/cases/flat_timing_negative.sh "$(FLAT_TIMING)" "$(call flat_arguments,fast)"
 
 # ------------------------------------------------------------------------
 # Layout measures

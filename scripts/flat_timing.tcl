@@ -2,72 +2,28 @@
 # flat_timing.tcl  setup and hold across the top and its lanes
 # ==========================================================================
 
-source [file join [file dirname [info script]] .. flow common platform.tcl]
+set check_name flat_timing
+source [file join [file dirname [info script]] flat_hierarchy.tcl]
 
 set_thread_count 3
 
-# The timer takes no arguments after its script, so they come as one word
-# list in FLAT_TIMING_ARGS (option and value pairs).
-set arguments [dict create \
-  -corner     slow \
-  -clocks     propagated \
-  -parasitics extracted \
-  -lanes      {u_lane0 u_lane1 u_lane2 u_lane3}]
-set required {-top_netlist -lane_netlist -top_spef -lane_spef -func_sdc -shift_sdc}
-
-proc stop {text} {
-  puts "flat_timing: FAIL: $text"
-  exit 1
-}
-
-if {![info exists ::env(FLAT_TIMING_ARGS)]} { stop "FLAT_TIMING_ARGS is not set" }
-set words $::env(FLAT_TIMING_ARGS)
-if {[llength $words] % 2} { stop "arguments must come in pairs: $words" }
-foreach {option value} $words {
-  if {$option ni [concat $required [dict keys $arguments]]} { stop "unknown option $option" }
-  dict set arguments $option $value
-}
-foreach option $required {
-  if {![dict exists $arguments $option]} { stop "$option is missing" }
-  if {![file exists [dict get $arguments $option]]} { stop "missing [dict get $arguments $option]" }
-}
+set arguments [read_arguments FLAT_TIMING_ARGS \
+  [dict create -corner slow -clocks propagated -parasitics extracted -modes {func shift}] \
+  {-top_netlist -lane_netlist -top_spef -lane_spef -func_sdc -shift_sdc}]
+require_files $arguments {-top_netlist -lane_netlist -top_spef -lane_spef}
 
 set corner [dict get $arguments -corner]
 if {$corner ni {slow fast}} { stop "corner must be slow or fast" }
 if {[dict get $arguments -clocks] ni {propagated ideal}} { stop "clocks must be propagated or ideal" }
 if {[dict get $arguments -parasitics] ni {extracted estimated}} { stop "parasitics must be extracted or estimated" }
-
-# ------------------------------------------------------------------------
-# Libraries of the corner
-# ------------------------------------------------------------------------
-
-# The fakeram views exist at the typical corner only and serve both.
-set corner_tag [dict get {slow _SS_ fast _FF_} $corner]
-set libraries [lmap file $layout_libs { string map [list _SS_ $corner_tag] $file }]
-foreach file [concat $libraries $macro_libs] {
-  if {![file exists $file]} { stop "missing library $file" }
-  read_liberty $file
+set modes [dict get $arguments -modes]
+foreach mode $modes {
+  if {$mode ni {func shift}} { stop "unknown mode $mode" }
+  require_files $arguments -${mode}_sdc
 }
 
-# ------------------------------------------------------------------------
-# Hierarchy
-# ------------------------------------------------------------------------
-
-read_verilog [dict get $arguments -lane_netlist]
-read_verilog [dict get $arguments -top_netlist]
-
-# Linking again deletes the constraints, so each mode starts from a fresh
-# link and reads the parasitics again.
-proc link_flat {} {
-  global arguments
-  if {![link_design -hier -no_black_boxes esu]} { stop "the hierarchy does not link" }
-  read_spef [dict get $arguments -top_spef]
-  foreach lane [dict get $arguments -lanes] {
-    if {[catch {read_spef -path $lane [dict get $arguments -lane_spef]} message]} {
-      stop "lane parasitics on $lane: $message"
-    }
-  }
-}
+read_corner_views $corner
+read_netlists $arguments
 
 # ------------------------------------------------------------------------
 # Modes
@@ -78,26 +34,29 @@ if {[dict get $arguments -parasitics] eq "estimated"} {
   puts "flat_timing: parasitics are estimated from placement, not extracted"
 }
 
-set results {}
-foreach mode {func shift} {
-  link_flat
-  # Behind built trees the port budgets count from the registers' mean
-  # clock arrival, which the constraints measure only on propagated clocks.
-  set ::clock_tree_built [expr {[dict get $arguments -clocks] eq "propagated"}]
-  read_sdc [dict get $arguments -${mode}_sdc]
-  if {[dict get $arguments -clocks] eq "propagated"} { set_propagated_clock [all_clocks] }
-
-  # Unloaded outputs and tie cells carry no parasitics. Any other driver
-  # without them means a netlist and a SPEF that do not belong together.
-  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-  set missing 0
-  foreach line [split $annotation \n] {
-    if {![regexp {^\s+(\S+)$} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq "" || [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { incr missing }
+# Worst path of those that the options select, or none
+proc worst_path {delay options} {
+  set worst ""
+  foreach path [find_timing_paths {*}$options -path_delay $delay -group_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
   }
+  return $worst
+}
+
+proc path_ends {path} {
+  return [list [get_property $path startpoint] [get_property $path endpoint]]
+}
+
+set results {}
+foreach mode $modes {
+  set lanes [link_flat $arguments]
+  set propagated [expr {[dict get $arguments -clocks] eq "propagated"}]
+  set references [read_mode_constraints [dict get $arguments -${mode}_sdc] $lanes $propagated]
+  foreach {clock pin mean} $references {
+    puts [format "flat_timing  %-5s %-6s reference %-9s %s (top mean %s ps)" $corner $mode $clock $pin $mean]
+  }
+
+  set missing [count_unannotated]
   puts "flat_timing: $mode, $missing loaded nets without parasitics"
   if {$missing} { stop "$missing loaded nets have no parasitics" }
 
@@ -112,27 +71,47 @@ foreach mode {func shift} {
   puts [format "flat_timing  %-5s %-6s all       setup_wns %9.1f  setup_tns %12.1f  hold_wns %9.1f  hold_tns %12.1f  ps" \
     $corner $mode $setup_wns $setup_tns $hold_wns $hold_tns]
 
-  # Flat, the port budgets count from a mean clock arrival over the lanes'
-  # registers too, which no level's sign-off uses, so ports are reported
-  # above and only paths between registers, across the lanes' edges
-  # included, decide the verdict.
-  set internal {}
+  # Register paths, across the lanes' edges included, and port paths are
+  # judged apart, so that a miss names its kind.
+  set worst {}
   foreach delay {max min} {
-    set worst 1e30
-    foreach path [find_timing_paths -from [all_registers] -to [all_registers] -path_delay $delay -group_path_count 1] {
-      set worst [expr {min($worst, [get_property $path slack])}]
+    dict set worst registers $delay [worst_path $delay [list -from [all_registers] -to [all_registers]]]
+    set ports {}
+    foreach options [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]] {
+      set path [worst_path $delay $options]
+      if {$path ne "" && ($ports eq "" || [get_property $path slack] < [get_property $ports slack])} { set ports $path }
     }
-    if {$worst > 1e20} { stop "$mode has no path between registers" }
-    lappend internal $worst
+    dict set worst ports $delay $ports
   }
-  lassign $internal internal_setup internal_hold
-  set verdict [expr {$internal_setup < 0 || $internal_hold < 0 ? "FAIL" : "PASS"}]
-  lappend results $verdict
-  puts [format "flat_timing  %-5s %-6s registers setup_slack %7.1f  hold_slack %7.1f  ps  %s" \
-    $corner $mode $internal_setup $internal_hold $verdict]
-  if {$verdict eq "FAIL"} {
-    report_checks -from [all_registers] -to [all_registers] -path_delay max -group_path_count 1 -format end
-    report_checks -from [all_registers] -to [all_registers] -path_delay min -group_path_count 1 -format end
+
+  foreach group {registers ports} {
+    set slack {}
+    foreach delay {max min} {
+      set path [dict get $worst $group $delay]
+      if {$path eq ""} { stop "$mode has no $group path" }
+      lappend slack [get_property $path slack]
+    }
+    lassign $slack setup hold
+    set verdict [expr {$setup < 0 || $hold < 0 ? "FAIL" : "PASS"}]
+    lappend results $verdict
+    puts [format "flat_timing  %-5s %-6s %-9s setup_slack %7.1f  hold_slack %7.1f  ps  %s" \
+      $corner $mode $group $setup $hold $verdict]
+  }
+  foreach delay {max min} {
+    lassign [path_ends [dict get $worst ports $delay]] from to
+    puts [format "flat_timing  %-5s %-6s ports     worst %s path from %s to %s" \
+      $corner $mode [dict get {max setup min hold} $delay] [get_full_name $from] [get_full_name $to]]
+  }
+
+  # A path outside both groups fails the mode too.
+  if {$setup_slack < 0 || $hold_slack < 0} { lappend results FAIL }
+
+  dict for {group paths} $worst {
+    dict for {delay path} $paths {
+      if {[get_property $path slack] >= 0} continue
+      lassign [path_ends $path] from to
+      report_checks -from $from -to $to -path_delay $delay -format full_clock_expanded
+    }
   }
 }
 

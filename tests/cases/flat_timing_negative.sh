@@ -1,18 +1,19 @@
 #!/usr/bin/env bash
 # ==========================================================================
-# flat_timing_negative.sh  flat timing must fail on a short clock
+# flat_timing_negative.sh  flat timing must fail on bad inputs
 # ==========================================================================
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 # Arguments: the flat timing command, then the option pairs of a good run
-# at one corner. The command stands for the timer and its script.
+# at one corner. The command stands for the timer and its script. Only the
+# functional mode is timed, because every case is about it.
 [ $# -ge 2 ] || { echo "usage: $0 COMMAND ARGUMENTS"; exit 2; }
 command=$1
-good_arguments=$2
+good_arguments="$2 -modes func"
 build=build/checks/negative/flat_timing
 rm -rf "$build"
-mkdir -p "$build/tree/constraints"
+mkdir -p "$build"
 
 failures=0
 expect_failure() {
@@ -32,15 +33,30 @@ expect_failure() {
   fi
 }
 
+# $(patched_sdc NAME PATCH) prints the path of a patched copy of the
+# functional constraints.
+patched_sdc() {
+  mkdir -p "$build/$1/constraints"
+  cp constraints/esu.func.sdc "$build/$1/constraints/"
+  patch -s -d "$build/$1" -p1 < "$2"
+  echo "$build/$1/constraints/esu.func.sdc"
+}
+
+with_sdc() {
+  sed -E "s|-func_sdc [^ ]+|-func_sdc $1|" <<< "$good_arguments"
+}
+
 # Core clock at 500 ps
-cp constraints/esu.func.sdc "$build/tree/constraints/"
-patch -s -d "$build/tree" -p1 < tests/cases/flat_timing_short_clock.patch
-short_clock=$(sed -E "s|-func_sdc [^ ]+|-func_sdc $build/tree/constraints/esu.func.sdc|" <<< "$good_arguments")
-expect_failure short_clock 'func +registers setup_slack +-[0-9]{3,}\.[0-9].*FAIL' "$short_clock"
+sdc=$(patched_sdc short_clock tests/cases/flat_timing_short_clock.patch)
+expect_failure short_clock 'func +registers setup_slack +-[0-9]{3,}\.[0-9].*FAIL' "$(with_sdc "$sdc")"
+
+# South edge input budget of 1000 ps instead of 722 ps
+sdc=$(patched_sdc port_budget tests/cases/flat_timing_port_budget.patch)
+expect_failure port_budget 'func +ports +setup_slack +-[0-9]{3,}\.[0-9].*FAIL' "$(with_sdc "$sdc")"
 
 # Lane parasitics missing
 no_spef=$(sed -E "s|-lane_spef [^ ]+|-lane_spef $build/missing.spef|" <<< "$good_arguments")
 expect_failure missing_spef 'FAIL: missing .*missing.spef' "$no_spef"
 
 [ "$failures" -eq 0 ] || exit 1
-echo "flat_timing_negative: PASS, both bad inputs were caught"
+echo "flat_timing_negative: PASS, every bad input was caught"
