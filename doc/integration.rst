@@ -36,6 +36,48 @@ section 6.2). Both ready outputs, ``result_valid`` and ``ring_out_valid`` fall
 combinationally with their reset pin, so the chip must not expect a transfer
 in the cycle in which it asserts a reset.
 
+2.1 Insertion delay and skew
+----------------------------
+
+The chip balances its own tree against the insertion delay at ``clk`` given
+here. The sinks are the registers of the top and of the four lanes and the
+clock pins of all 16 SRAMs. The arrival at each sink is taken midway between
+its early and late arrival under the 5% derates, and counts from the clock
+edge at the block pin, which the constraints drive with a BUFx4. The figures
+below come from ``make clock-report`` on the routed build of runs R008
+(lane) and R011 (top), with the parasitics that sign-off extracted at each
+corner. "Top mean" is the mean over the top's own registers, from which the
+port budgets count (section 3).
+
+==============  =====  ======  ======  ========  =========  ========  =========  =============
+Clock           Mode   Corner  Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Top mean (ps)
+==============  =====  ======  ======  ========  =========  ========  =========  =============
+``clk``         func   SS      44,036  582.9     628.1      700.7     117.8      624.3
+``clk``         func   TT      44,036  421.8     452.9      505.3     83.5       450.9
+``clk``         func   FF      44,036  326.8     352.7      394.2     67.3       352.1
+``ring_clk``    func   SS      120     466.4     467.2      468.0     1.6        467.2
+``ring_clk``    func   TT      120     352.8     354.2      355.7     2.8        354.2
+``ring_clk``    func   FF      120     285.2     286.8      289.0     3.9        286.8
+``scan_clk``    shift  SS      44,156  314.8     627.1      700.5     385.7      620.5
+``scan_clk``    shift  TT      44,156  232.8     449.2      502.2     269.4      445.4
+``scan_clk``    shift  FF      44,156  185.7     348.0      389.9     204.2      346.1
+==============  =====  ======  ======  ========  =========  ========  =========  =============
+
+The sinks of ``clk`` at SS divide as follows.
+
+=====================  ======  ========  =========  ========  =========
+Sinks                  Count   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+=====================  ======  ========  =========  ========  =========
+top registers          10,392  598.2     624.3      644.9     46.7
+lane registers         33,628  596.3     629.3      680.0     83.7
+SRAM clock pins        16      582.9     623.9      700.7     117.8
+=====================  ======  ========  =========  ========  =========
+
+At every corner the earliest and latest sinks of ``clk`` are SRAM clock pins,
+whose arrivals rest on the typical-only fakeram views and are estimates. In
+shift mode ``scan_clk`` drives both trees, and it reaches the ring node's
+registers about 300 ps before the core's at SS, hence the wide skew.
+
 3. Port timing
 ==============
 

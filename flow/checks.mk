@@ -1,12 +1,12 @@
 # ==========================================================================
-# checks.mk  scan shift, flat timing and layout measures
+# checks.mk  scan shift, flat timing, clocks and layout measures
 # ==========================================================================
 
 CHECKS_DIR     := build/checks
 CHECKS_TIMEOUT := 1800
 
-# Flat timing reads the routed levels from CHECK_BUILD, which may name a
-# copy of a build elsewhere. It only reads it.
+# Flat timing and the clock report read the routed levels from CHECK_BUILD,
+# which may name a copy of a build elsewhere. They only read it.
 CHECK_BUILD    ?= build
 SIGNOFF_DIR    := $(CHECK_BUILD)/signoff
 
@@ -98,6 +98,51 @@ flat-timing-bad: $(flat_exports)
 	tests/cases/flat_timing_negative.sh "$(FLAT_TIMING)" "$(call flat_arguments,fast)"
 
 # ------------------------------------------------------------------------
+# Clock insertion delay and skew
+# ------------------------------------------------------------------------
+
+CLOCK_REPORT     := timeout $(CHECKS_TIMEOUT) $(call run_layout,scripts/clock_report.tcl)
+CLOCK_REPORT_DIR := $(CHECKS_DIR)/clock_report
+
+# $(call clock_arguments,corner,corner name)
+clock_arguments = -corner $(1) -func_sdc $(ESU_FUNC_SDC) -shift_sdc $(ESU_SHIFT_SDC) \
+  -top_netlist $(call flat_netlist,esu) -lane_netlist $(call flat_netlist,esu_lane) \
+  -top_spef $(SIGNOFF_DIR)/esu/parasitics/$(2).spef -lane_spef $(SIGNOFF_DIR)/esu_lane/parasitics/$(2).spef \
+  -figures $(CLOCK_REPORT_DIR)/$(2).figures
+
+# Each corner runs in a session of its own. The figures are joined only
+# when every corner holds a section for each mode.
+clock-report:
+	@mkdir -p $(CHECKS_DIR)/logs $(CLOCK_REPORT_DIR)
+	@rm -f $(CLOCK_REPORT_DIR)/* $(CHECKS_DIR)/clock_report.figures
+	@status=0; \
+	for corner in SS TT FF; do \
+	  start=$$(date +%s); \
+	  case $$corner in \
+	    SS) arguments="$(call clock_arguments,slow,SS)" ;; \
+	    TT) arguments="$(call clock_arguments,typical,TT)" ;; \
+	    FF) arguments="$(call clock_arguments,fast,FF)" ;; \
+	  esac; \
+	  log=$(CHECKS_DIR)/logs/clock_report_$$corner.log; \
+	  CLOCK_REPORT_ARGS="$$arguments" $(CLOCK_REPORT) > $$log 2>&1 || status=1; \
+	  grep '^clock_report: ' $$log || tail -n 20 $$log; \
+	  grep '^clock_report  ' $$log >> $(CLOCK_REPORT_DIR)/table.txt || true; \
+	  echo "clock_report $$corner $$(( $$(date +%s) - start )) s" | tee -a $(CHECKS_DIR)/logs/runtimes.txt; \
+	  for mode in func shift; do \
+	    grep -q "^$${mode}_$${corner}_clocks " $(CLOCK_REPORT_DIR)/$$corner.figures 2>/dev/null || \
+	      { echo "clock_report: FAIL: no $$mode section at $$corner"; status=1; }; \
+	  done; \
+	done; \
+	printf 'clock_report  %-3s %-6s %-9s %-6s %6s  %7s  %7s  %7s  %7s\n' corner mode clock group sinks min mean max skew; \
+	cat $(CLOCK_REPORT_DIR)/table.txt; \
+	[ $$status -eq 0 ] || exit 1; \
+	cat $(CLOCK_REPORT_DIR)/SS.figures $(CLOCK_REPORT_DIR)/TT.figures $(CLOCK_REPORT_DIR)/FF.figures > $(CHECKS_DIR)/clock_report.figures; \
+	echo "clock_report: PASS, figures in $(CHECKS_DIR)/clock_report.figures"
+
+clock-report-bad:
+	tests/cases/clock_report_negative.sh "$(CLOCK_REPORT)" "$(call clock_arguments,fast,FF)"
+
+# ------------------------------------------------------------------------
 # Layout measures
 # ------------------------------------------------------------------------
 
@@ -119,11 +164,11 @@ feed-points-bad:
 # Targets
 # ------------------------------------------------------------------------
 
-OWN_CHECKS := scan-check-lane scan-check-esu flat-timing measures-lane measures-esu \
-              feed-check-esu scan-check-bad flat-timing-bad measures-bad feed-points-bad
+OWN_CHECKS := scan-check-lane scan-check-esu flat-timing clock-report measures-lane measures-esu \
+              feed-check-esu scan-check-bad flat-timing-bad clock-report-bad measures-bad feed-points-bad
 
 .PHONY: scan-check-lane scan-check-esu scan-check-bad flat-timing flat-timing-bad \
-        measures-lane measures-esu measures-bad feed-points-bad own-checks
+        clock-report clock-report-bad measures-lane measures-esu measures-bad feed-points-bad own-checks
 
 # Every check runs, so that one run shows every miss.
 own-checks:
