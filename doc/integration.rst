@@ -81,14 +81,13 @@ registers about 300 ps before the core's at SS, hence the wide skew.
 3. Port timing
 ==============
 
-Every port is registered inside the block. The budgets below count from the
-clock arrival at one reference register of the top. It is the top's own
-register whose arrival lies nearest the mean arrival over the top's own
-registers at the corner, and the lanes' registers take no part in that mean.
-Sign-off of the top and the flat timing check of both levels pick the
-reference by this rule. The chip's clock tree must therefore deliver ``clk``
-to the block pin with the insertion delay that the block's Liberty view
-states.
+The budgets below count from the clock arrival at one reference register of
+the top. It is the top's own register whose arrival lies nearest the mean
+arrival over the top's own registers at the corner, and the lanes' registers
+take no part in that mean. Sign-off of the top and the flat timing check of
+both levels pick the reference by this rule. The chip's clock tree must
+therefore deliver ``clk`` to the block pin with the insertion delay that the
+block's Liberty view states.
 
 =============================  =================  ==================
 Ports                          Input budget       Output budget
@@ -98,6 +97,33 @@ Ports                          Input budget       Output budget
 ``ring_*``                     2.5 ns             2.5 ns
 every port in shift mode       5 ns               5 ns
 =============================  =================  ==================
+
+Every port other than the clocks is registered inside the block, except for
+the three pins in the table below. The reset pins also gate the ready and
+valid outputs behind their registers. ``result_ready`` keeps the north
+edge's 500 ps input budget against the reference register, with a minimum
+of 0. The reset pins have no port budget in the limits of the top. Each is
+bounded by a maximum delay from the pin that ignores clock latency, with an
+input delay of 0 from the clock edge at the pin, and its hold check is cut.
+The output delay of a gated output is taken from that bound, which leaves
+the block the remainder.
+
+================  ======================================================  ==========================================
+Pin               Internal path                                           Budget in functional mode
+================  ======================================================  ==========================================
+``result_ready``  result stall: enables of the normalizer's stages and    500 ps input delay from the reference
+                  their clock gates, ``free_valid``, and through
+                  ``norm_ready`` the merge engine's stall and the
+                  intake's direct take
+``rst_n``         gates of ``edge_ready``, ``node_ready`` and             1111 ps to the synchronizer, 389 ps to
+                  ``result_valid``, and the first stage of the core       ``edge_ready``, 667 ps to ``node_ready``
+                  reset synchronizer                                      and ``result_valid``
+``ring_rst_n``    gate of ``ring_out_valid`` and the first stage of the   5 ns to the synchronizer, 2.5 ns to
+                  ring reset synchronizer                                 ``ring_out_valid``
+================  ======================================================  ==========================================
+
+In shift mode both reset pins are bounded by 10 ns, and the 5 ns output
+delay leaves 5 ns to the gated outputs.
 
 4. Placement at the chip
 ========================

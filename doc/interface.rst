@@ -10,11 +10,15 @@ Perdita-ESU interface
 1. Top-level ports
 ==================
 
-Every port is registered at the pin except ``result_ready``, which drives
-the stall of the result register and the normalizer directly. A pin register
-with a skid entry would move a result by one cycle after a stall, which the
-port behavior of the first complete RTL does not allow. Input budgets and
-output budgets count from the mean clock arrival at the port registers.
+Every port is registered at the pin except ``result_ready`` and the two
+reset pins. ``result_ready`` drives the stall of the result register and the
+normalizer directly. A pin register with a skid entry would move a result by
+one cycle after a stall, which the port behavior of the first complete RTL
+does not allow. Each reset pin feeds its synchronizer and also gates its
+domain's ready and valid outputs behind their registers. Input and output
+budgets count from the clock arrival at a reference register of the top. The
+integration notes (section 3) define that register and give the bounds of
+the three exceptions.
 
 1.1 South edge
 --------------
