@@ -1,10 +1,14 @@
 # ==========================================================================
-# checks.mk  scan shift, flat timing and layout measures
+# checks.mk  scan shift, flat timing, clocks and layout measures
 # ==========================================================================
 
 CHECKS_DIR     := build/checks
 CHECKS_TIMEOUT := 1800
-SIGNOFF_DIR    := build/signoff
+
+# Flat timing and the clock report read the routed levels from CHECK_BUILD,
+# which may name a copy of a build elsewhere. They only read it.
+CHECK_BUILD    ?= build
+SIGNOFF_DIR    := $(CHECK_BUILD)/signoff
 
 # ------------------------------------------------------------------------
 # Layouts under check
@@ -65,21 +69,24 @@ FLAT_TIMING := timeout $(CHECKS_TIMEOUT) $(call run_layout,scripts/flat_timing.t
 
 # Sign-off's netlists and extracted parasitics are used once both levels
 # have them at the corner. Until then the placed levels are timed with
-# parasitics estimated from placement and ideal clocks.
+# parasitics estimated from placement and ideal clocks. A build kept without
+# sign-off's netlist gives the flow's final netlist of the same layout.
+flat_netlist   = $(firstword $(wildcard $(SIGNOFF_DIR)/$(1)/layout/final.v) $(CHECK_BUILD)/$(1)/6_final.v)
 flat_spef      = $(SIGNOFF_DIR)/$(2)/parasitics/$(if $(filter slow,$(1)),SS,FF).spef
 flat_extracted = $(and $(wildcard $(call flat_spef,$(1),esu)),$(wildcard $(call flat_spef,$(1),esu_lane)))
+flat_exports   = $(if $(and $(call flat_extracted,slow),$(call flat_extracted,fast)),,$(LANE_EXPORT) $(ESU_EXPORT))
 
 flat_arguments = $(strip -corner $(1) -func_sdc $(ESU_FUNC_SDC) -shift_sdc $(ESU_SHIFT_SDC) \
   $(if $(call flat_extracted,$(1)), \
     -parasitics extracted -clocks propagated \
-    -top_netlist $(SIGNOFF_DIR)/esu/layout/final.v -lane_netlist $(SIGNOFF_DIR)/esu_lane/layout/final.v \
+    -top_netlist $(call flat_netlist,esu) -lane_netlist $(call flat_netlist,esu_lane) \
     -top_spef $(call flat_spef,$(1),esu) -lane_spef $(call flat_spef,$(1),esu_lane), \
     -parasitics estimated -clocks ideal \
     -top_netlist $(ESU_EXPORT) -lane_netlist $(LANE_EXPORT) \
     -top_spef $(CHECKS_DIR)/esu/esu.estimated.spef -lane_spef $(CHECKS_DIR)/lane/esu_lane.estimated.spef))
 
 # Both corners run, each in a session of its own, before the result.
-flat-timing: $(LANE_EXPORT) $(ESU_EXPORT)
+flat-timing: $(flat_exports)
 	@mkdir -p $(CHECKS_DIR)/logs
 	@status=0; \
 	for corner in slow fast; do \
@@ -91,8 +98,54 @@ flat-timing: $(LANE_EXPORT) $(ESU_EXPORT)
 	done; \
 	exit $$status
 
-flat-timing-bad: $(LANE_EXPORT) $(ESU_EXPORT)
-	tests/cases/flat_timing_negative.sh "$(FLAT_TIMING)" "$(call flat_arguments,slow)"
+# The bad inputs are timed at the fast corner, where the good ones pass.
+flat-timing-bad: $(flat_exports)
+	tests/cases/flat_timing_negative.sh "$(FLAT_TIMING)" "$(call flat_arguments,fast)"
+
+# ------------------------------------------------------------------------
+# Clock insertion delay and skew
+# ------------------------------------------------------------------------
+
+CLOCK_REPORT     := timeout $(CHECKS_TIMEOUT) $(call run_layout,scripts/clock_report.tcl)
+CLOCK_REPORT_DIR := $(CHECKS_DIR)/clock_report
+
+# $(call clock_arguments,corner,corner name)
+clock_arguments = -corner $(1) -func_sdc $(ESU_FUNC_SDC) -shift_sdc $(ESU_SHIFT_SDC) \
+  -top_netlist $(call flat_netlist,esu) -lane_netlist $(call flat_netlist,esu_lane) \
+  -top_spef $(SIGNOFF_DIR)/esu/parasitics/$(2).spef -lane_spef $(SIGNOFF_DIR)/esu_lane/parasitics/$(2).spef \
+  -figures $(CLOCK_REPORT_DIR)/$(2).figures
+
+# Each corner runs in a session of its own. The figures are joined only
+# when every corner holds a section for each mode.
+clock-report:
+	@mkdir -p $(CHECKS_DIR)/logs $(CLOCK_REPORT_DIR)
+	@rm -f $(CLOCK_REPORT_DIR)/* $(CHECKS_DIR)/clock_report.figures
+	@status=0; \
+	for corner in SS TT FF; do \
+	  start=$$(date +%s); \
+	  case $$corner in \
+	    SS) arguments="$(call clock_arguments,slow,SS)" ;; \
+	    TT) arguments="$(call clock_arguments,typical,TT)" ;; \
+	    FF) arguments="$(call clock_arguments,fast,FF)" ;; \
+	  esac; \
+	  log=$(CHECKS_DIR)/logs/clock_report_$$corner.log; \
+	  CLOCK_REPORT_ARGS="$$arguments" $(CLOCK_REPORT) > $$log 2>&1 || status=1; \
+	  grep '^clock_report: ' $$log || tail -n 20 $$log; \
+	  grep '^clock_report  ' $$log >> $(CLOCK_REPORT_DIR)/table.txt || true; \
+	  echo "clock_report $$corner $$(( $$(date +%s) - start )) s" | tee -a $(CHECKS_DIR)/logs/runtimes.txt; \
+	  for mode in func shift; do \
+	    grep -q "^$${mode}_$${corner}_clocks " $(CLOCK_REPORT_DIR)/$$corner.figures 2>/dev/null || \
+	      { echo "clock_report: FAIL: no $$mode section at $$corner"; status=1; }; \
+	  done; \
+	done; \
+	printf 'clock_report  %-3s %-6s %-9s %-6s %6s  %7s  %7s  %7s  %7s\n' corner mode clock group sinks min mean max skew; \
+	cat $(CLOCK_REPORT_DIR)/table.txt; \
+	[ $$status -eq 0 ] || exit 1; \
+	cat $(CLOCK_REPORT_DIR)/SS.figures $(CLOCK_REPORT_DIR)/TT.figures $(CLOCK_REPORT_DIR)/FF.figures > $(CHECKS_DIR)/clock_report.figures; \
+	echo "clock_report: PASS, figures in $(CHECKS_DIR)/clock_report.figures"
+
+clock-report-bad:
+	tests/cases/clock_report_negative.sh "$(CLOCK_REPORT)" "$(call clock_arguments,fast,FF)"
 
 # ------------------------------------------------------------------------
 # Layout measures
@@ -116,11 +169,11 @@ feed-points-bad:
 # Targets
 # ------------------------------------------------------------------------
 
-OWN_CHECKS := scan-check-lane scan-check-esu flat-timing measures-lane measures-esu \
-              feed-check-esu scan-check-bad flat-timing-bad measures-bad feed-points-bad
+OWN_CHECKS := scan-check-lane scan-check-esu flat-timing clock-report measures-lane measures-esu \
+              feed-check-esu scan-check-bad flat-timing-bad clock-report-bad measures-bad feed-points-bad
 
 .PHONY: scan-check-lane scan-check-esu scan-check-bad flat-timing flat-timing-bad \
-        measures-lane measures-esu measures-bad feed-points-bad own-checks
+        clock-report clock-report-bad measures-lane measures-esu measures-bad feed-points-bad own-checks
 
 # Every check runs, so that one run shows every miss.
 own-checks:
