@@ -57,7 +57,7 @@ ci-own:
 signoff:
 	$(MAKE) final-lane views-lane final-esu
 	status=0; \
-	$(MAKE) signoff-lane || status=1; \
-	$(MAKE) signoff-esu || status=1; \
+	$(MAKE) signoff-lane SIGNOFF_FLAGS=--record || status=1; \
+	$(MAKE) signoff-esu SIGNOFF_FLAGS=--record || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

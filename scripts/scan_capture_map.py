@@ -122,7 +122,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", default="esu")
-    parser.add_argument("--flops", required=True, help="instance name prefix, such as u_settings.captured_word")
+    parser.add_argument("--flops", required=True, nargs="+", help="instance name prefixes, such as u_settings.captured_word")
     parser.add_argument("--scope", required=True, help="hierarchical name of the design in the bench")
     parser.add_argument("--clock", required=True, help="hierarchical name of the bench's scan clock")
     parser.add_argument("--enable", required=True, help="hierarchical name of the bench's scan enable")
@@ -132,9 +132,9 @@ def main():
     try:
         inputs, instances = read_netlist(args.netlist, args.top)
         driven = drivers(instances)
-        chosen = sorted(name for name in instances if plain(name).startswith(args.flops))
+        chosen = sorted(name for name in instances if plain(name).startswith(tuple(args.flops)))
         if not chosen:
-            raise NetlistError("no instance named %s* in %s" % (args.flops, args.netlist))
+            raise NetlistError("no instance named %s* in %s" % (" or ".join(args.flops), args.netlist))
         lines = []
         for index, name in enumerate(chosen):
             cell, pins = instances[name]

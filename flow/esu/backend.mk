@@ -23,7 +23,8 @@ $(eval $(call esu_stage,4_2_shift_hold,shift_hold,$(ESU_DIR)/4_1_cts.odb $(ESU_B
 
 $(eval $(call esu_stage,5_2_route,route,$(ESU_DIR)/4_2_shift_hold.odb $(ESU_BACKEND)))
 
-# Repair on extracted wires, functional mode first, then the shift paths
+# Repair on extracted wires, the shift paths first, so that the functional
+# repair, which sees setup, comes last
 # $(call esu_eco,stage,mode,input stage)
 define esu_eco
 $(ESU_DIR)/$(1).sum: $(ESU_DIR)/$(3).odb $(ESU_FLOW)/eco.tcl $(ESU_BACKEND) FORCE
@@ -34,14 +35,14 @@ $(ESU_DIR)/$(1).odb: $(ESU_DIR)/$(1).sum
 	  $$(call ESU_LAYOUT,$(ESU_FLOW)/eco.tcl))
 endef
 
-$(eval $(call esu_eco,5_3_eco_func,func,5_2_route))
-$(eval $(call esu_eco,5_4_eco_shift,shift,5_3_eco_func))
+$(eval $(call esu_eco,5_3_eco_shift,shift,5_2_route))
+$(eval $(call esu_eco,5_4_eco_func,func,5_3_eco_shift))
 
 # ------------------------------------------------------------------------
 # Final views
 # ------------------------------------------------------------------------
 
-$(eval $(call esu_stage,6_final,finish,$(ESU_DIR)/5_4_eco_shift.odb $(ESU_BACKEND)))
+$(eval $(call esu_stage,6_final,finish,$(ESU_DIR)/5_4_eco_func.odb $(ESU_BACKEND)))
 
 $(ESU_DIR)/6_final.v $(ESU_DIR)/6_final.def: $(ESU_DIR)/6_final.odb
 
@@ -131,7 +132,7 @@ $(ESU_HANDOFF)/esu.gds: $(ESU_DIR)/6_final.gds $(ESU_DIR)/6_final.shift.figures 
         feed-points-esu feed-check-esu
 
 cts-esu:   $(ESU_DIR)/4_2_shift_hold.odb
-route-esu: $(ESU_DIR)/5_4_eco_shift.odb
+route-esu: $(ESU_DIR)/5_4_eco_func.odb
 final-esu: $(ESU_DIR)/6_final.odb $(ESU_DIR)/6_final.gds
 
 timing-final-esu: $(ESU_DIR)/6_final.func.figures $(ESU_DIR)/6_final.shift.figures
@@ -141,6 +142,6 @@ picture-routed-esu: $(ESU_ROUTED_IMAGE)
 
 # Sign-off reads the DEF and GDS named in signoff/esu.toml.
 signoff-esu: final-esu timing-final-esu feed-check-esu
-	signoff run signoff/esu.toml -j $(ESU_SIGNOFF_JOBS)
+	signoff run signoff/esu.toml -j $(ESU_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 handoff: $(ESU_HANDOFF)/esu.gds

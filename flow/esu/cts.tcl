@@ -27,6 +27,41 @@ foreach inst [concat [instances_of $merge_ram] [instances_of $queue_ram]] {
 }
 
 # --------------------------------------------------------------------------
+# Clock muxes
+# --------------------------------------------------------------------------
+
+# Synthesis maps each clock mux to an OA222 that takes the clock on two
+# pins, one of them for the consensus term. Timing then launches through
+# one pin and captures through the other, which cost every port path about
+# 12 ps at the slow corner. Each mux is rebuilt as an AO22 that takes the
+# clock once. The consensus term only masks a glitch while the select
+# changes, and scan_mode changes only with both clocks stopped.
+set mux_cell AO22x2_ASAP7_75t_SL
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *clock_mux/* [$inst getName]] && [string match OA222* [[$inst getMaster] getName]]} {
+    lappend muxes $inst
+  }
+}
+if {![info exists muxes]} { error "cts: no OA222 clock mux found" }
+foreach old_mux $muxes {
+  set net [dict create]
+  foreach pin {A1 A2 B1 B2 C1 C2 Y} { dict set net $pin [[$old_mux findITerm $pin] getNet] }
+  if {[dict get $net B2] ne [dict get $net C2] || [dict get $net A2] ne [dict get $net C1]} {
+    error "cts: [$old_mux getName] is not the expected clock mux"
+  }
+  set name [$old_mux getName]
+  set location [$old_mux getLocation]
+  odb::dbInst_destroy $old_mux
+  set new_mux [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $mux_cell] $name]
+  $new_mux setLocation {*}$location
+  $new_mux setPlacementStatus PLACED
+  foreach {pin from} {A1 B2 A2 A1 B1 A2 B2 B1 Y Y} {
+    [$new_mux findITerm $pin] connect [dict get $net $from]
+  }
+  puts "cts: $name rebuilt as $mux_cell"
+}
+
+# --------------------------------------------------------------------------
 # Tree
 # --------------------------------------------------------------------------
 
@@ -38,7 +73,8 @@ clock_tree_synthesis \
   {*}[tree_bound_options $clock_max_skew $clock_max_slew]
 
 # A leaf is a tree net that drives register clock pins and hangs from the
-# root through buffers alone. A leaf behind a clock gate would stop the
+# root, or from a copy of the clock mux that the tree builder made, through
+# buffers alone. A leaf behind a clock gate would stop the
 # SRAM's clock whenever that gate closes.
 proc ungated {net root_name} {
   while {[$net getName] ne $root_name} {
@@ -46,7 +82,9 @@ proc ungated {net root_name} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    if {$driver eq ""} { return 0 }
+    if {[string match *clock_mux* [$driver getName]]} { return 1 }
+    if {![string match BUF* [[$driver getMaster] getName]]} { return 0 }
     set net [[$driver findITerm A] getNet]
   }
   return 1
@@ -121,8 +159,9 @@ report_clock_latency -digits 1
 # Hold first, so that setup repair sees the hold buffers that the port
 # paths take at the fast corner.
 repair_design {*}[case_port_options]
-repair_timing -hold -hold_margin $hold_margin {*}[missed_hold_options] -max_utilization 70
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin {*}[missed_hold_options] -max_utilization 70
 repair_timing -setup -max_utilization 70
+pad_lane_choice
 detailed_placement
 check_placement -verbose
 

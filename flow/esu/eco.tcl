@@ -67,8 +67,9 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   read_tree_constraints $sdc
   set_max_transition $default_max_slew [current_design]
-  repair_timing -hold -hold_margin [dict get $eco_hold_margin $mode] {*}[missed_hold_options] -max_utilization 70
+  repair_timing -hold -hold_margin [dict get $eco_hold_margin $mode] -setup_margin $eco_hold_setup_margin {*}[missed_hold_options] -max_utilization 70
   if {$mode eq "func"} { repair_timing -setup -max_utilization 70 }
+  pad_lane_choice
   detailed_placement
 
   # Wires of every net on a new, moved or resized cell are removed, so

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-open_top_corners $build_dir/5_4_eco_shift.odb
+open_top_corners $build_dir/5_4_eco_func.odb
 set_platform_rc
 
 # --------------------------------------------------------------------------

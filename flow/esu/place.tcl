@@ -48,6 +48,7 @@ repair_timing -setup -setup_margin 0 -max_utilization 70
 # Legalization
 # --------------------------------------------------------------------------
 
+pad_lane_choice
 detailed_placement
 check_placement -verbose
 

@@ -29,8 +29,9 @@ estimate_parasitics -global_routing
 read_tree_constraints $func_sdc
 global_route -start_incremental
 repair_design {*}[case_port_options] -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -hold -hold_margin $routed_hold_margin {*}[missed_hold_options] -max_utilization 70
+repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $hold_setup_margin {*}[missed_hold_options] -max_utilization 70
 repair_timing -setup -max_utilization 70
+pad_lane_choice
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -76,6 +76,12 @@ set place_density       0.60
 set ingress_reach       18.0
 set ingress_cells       u_ingress.*
 
+# The late change adds its gates at the lane choice's pins. Its cells keep
+# one free site on each side through every legalization, so that the
+# change can be placed beside them without moving its neighbours.
+set choice_cells        u_balancer.u_lane_choice/*
+set choice_padding      1
+
 # --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------
@@ -97,6 +103,12 @@ set clock_max_slew      45
 # wires aims 15 ps past zero. Its hold repair keeps setup, which the shift
 # mode's repair cannot see, so shift and the estimated stages keep 10 ps.
 set routed_hold_margin  10
+
+# Hold buffers go where they leave setup this much slack, so that on the
+# input ports' paths they pad the short branches and not the long one. On
+# the longest path into the ingress they had taken 75 ps at the slow corner.
+set hold_setup_margin     40
+set eco_hold_setup_margin 10
 set eco_hold_margin     [dict create func 15 shift 10]
 
 # Behind the tree, repair may use SLVT and the HB delay cells, which hold
@@ -129,6 +141,25 @@ foreach flavour {R L SL} {
 # --------------------------------------------------------------------------
 # Views and helpers
 # --------------------------------------------------------------------------
+
+proc lane_choice_cells {} {
+  global choice_cells
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $choice_cells [$inst getName]]} { lappend found $inst }
+  }
+  return $found
+}
+
+proc pad_lane_choice {} {
+  global choice_cells choice_padding
+  set cells [lane_choice_cells]
+  if {[llength $cells] == 0} { error "no cell matches $choice_cells" }
+  set names {}
+  foreach inst $cells { lappend names [$inst getName] }
+  set_placement_padding -instances [get_cells $names] -left $choice_padding -right $choice_padding
+  puts "lane choice: [llength $cells] gates padded by $choice_padding site a side"
+}
 
 # The lane's LEF and slow view, either its own or the abstract that
 # stands in for them

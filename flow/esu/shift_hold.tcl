@@ -15,6 +15,7 @@ unset_dont_use $delay_cells
 estimate_parasitics -placement
 read_tree_constraints $shift_sdc
 repair_timing -hold -hold_margin $routed_hold_margin {*}[missed_hold_options] -max_utilization 70
+pad_lane_choice
 detailed_placement
 check_placement -verbose
 

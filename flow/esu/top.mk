@@ -5,8 +5,13 @@
 ESU_DIR       ?= build/esu
 ESU_FLOW      := flow/esu
 ESU_THREADS   := 4
+
+# The lane choice stays a module of its own through synthesis, because the
+# late change is patched in at its pins.
+ESU_KEPT_MODULES := esu_lane_choice
 ESU_FUNC_SDC  := constraints/esu.func.sdc
 ESU_SHIFT_SDC := constraints/esu.shift.sdc
+ESU_SYNTH_SDC := constraints/esu.synth.sdc
 ESU_IMAGE     := doc/images/esu_placed.png
 
 # The lane is a black box here, and the SRAM models stay out because the
@@ -74,14 +79,14 @@ ESU_LANE_VIEWS := $(addprefix $(ESU_DIR)/lane/,esu_lane.lef esu_lane_slow.lib es
 # Synthesis
 # ------------------------------------------------------------------------
 
-$(ESU_DIR)/1_synth.sum: $(ESU_RTL) rtl/esu_files.f $(SYNTH_SCRIPT) $(ESU_FUNC_SDC) flow/common/platform.tcl tools/tools.mk FORCE
+$(ESU_DIR)/1_synth.sum: $(ESU_RTL) rtl/esu_files.f $(SYNTH_SCRIPT) $(ESU_FUNC_SDC) $(ESU_SYNTH_SDC) flow/common/platform.tcl tools/tools.mk FORCE
 	$(content_stamp)
 
 $(ESU_DIR)/1_synth.f: $(ESU_DIR)/1_synth.sum
 	printf '%s\n' $(ESU_RTL) > $@
 
 $(ESU_DIR)/1_synth.v: $(ESU_DIR)/1_synth.f
-	$(call timed_step,$(ESU_DIR),1_synth,$(call synthesize,esu,$<,$(ESU_FUNC_SDC),$@,esu_lane,$(ESU_THREADS),))
+	$(call timed_step,$(ESU_DIR),1_synth,$(call synthesize,esu,$<,$(ESU_SYNTH_SDC),$@,esu_lane,$(ESU_THREADS),,$(ESU_KEPT_MODULES)))
 
 # ------------------------------------------------------------------------
 # Layout stages

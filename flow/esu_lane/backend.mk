@@ -60,7 +60,7 @@ $(LANE_ROUTED_PNG): $(LANE_DIR)/6_final.odb $(LANE_FLOW)/image.tcl
 
 # One whole run at a time: it takes about 20 minutes and most of the memory.
 signoff-lane: $(LANE_DIR)/6_final.gds $(addprefix $(LANE_VIEW_DIR)/,esu_lane.lef $(foreach corner,$(LANE_CORNERS),esu_lane_$(corner).lib))
-	$(call timed_step,$(LANE_DIR),signoff,signoff run $(LANE_SIGNOFF) -j 4)
+	$(call timed_step,$(LANE_DIR),signoff,signoff run $(LANE_SIGNOFF) -j 4 $(SIGNOFF_FLAGS))
 	grep -E '^SIGNOFF' $(LANE_DIR)/logs/signoff.log
 
 # ------------------------------------------------------------------------
