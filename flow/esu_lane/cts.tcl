@@ -231,6 +231,7 @@ foreach corner $repair_corners {
   dict set figures hold_wns_${corner}_ps  [format %.1f [worst_slack -min -corner $corner]]
 }
 write_figures $build_dir/4_cts.figures $figures
+file mkdir $build_dir/reports
 report_cts -out_file $build_dir/reports/4_cts.tree.rpt
 
 if {$share > $slvt_share_limit} { error "cts: SLVT share above [expr {100 * $slvt_share_limit}]%" }
