@@ -50,3 +50,28 @@ sim_build_binary() {
     --x-assign 0 --x-initial 0 --top-module "$top" -Mdir "$folder" -o "$top" \
     -f "$list" "${options[@]}"
 }
+
+# Bench binary as sign-off builds it
+# Arguments: top module, build folder, file list, cell model list. The
+# binary is written as FOLDER/TOP. Every unset bit starts at a random value
+# of its own, as in sign-off's bench runs.
+sim_bench_binary() {
+  local top=$1
+  local folder=$2
+  local list=$3
+  local cells=$4
+  local options
+  mapfile -t options < <(sim_cell_options "$cells")
+  poppy verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+    --x-assign unique --x-initial unique --top-module "$top" -Mdir "$folder" -o "$top" \
+    -f "$list" "${options[@]}"
+}
+
+# One run of a bench binary with sign-off's seed
+# Arguments: binary, then plusargs
+sim_bench_run() {
+  local binary=$1
+  shift
+  "$binary" +verilator+seed+1 "$@"
+}
