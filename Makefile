@@ -50,3 +50,4 @@ CI_STEPS := ci-own ci-function ci-lane-function ci-lane equiv-lane early-lane ci
 
 ci:
 	bash scripts/ci.sh $(CI_STEPS)
+include flow/late.mk

@@ -6,7 +6,7 @@ SIGNOFF   := signoff
 CI_JOBS   ?= 8
 CI_OUT    := build/signoff
 
-.PHONY: ci-function ci-lane-function early-lane early-esu ci-own
+.PHONY: ci-function ci-lane-function early-lane early-esu ci-own ci-late
 
 # ------------------------------------------------------------------------
 # Function: bench, coverage and mutants
@@ -44,6 +44,15 @@ ci-own:
 	bash scripts/reset_x_check.sh
 	bash tests/cases/reset_x_negative.sh
 	bash tests/model_check.sh
+
+# ------------------------------------------------------------------------
+# Late revision
+# ------------------------------------------------------------------------
+
+# The bench of the patched copy, as sign-off runs it
+ci-late: late-src
+	$(SIGNOFF) run signoff/esu_late.toml --only lock,design,bench \
+	  -j 4 --out $(CI_OUT)/ci_late_function
 
 # ------------------------------------------------------------------------
 # Whole sign-off, outside CI

@@ -1,0 +1,111 @@
+{
+  "top": "esu",
+  "files": [
+    "build/late/src/rtl/esu_sync.sv",
+    "build/late/src/rtl/esu_clock_mux.sv",
+    "build/late/src/rtl/esu_clock_gate.sv",
+    "build/late/src/rtl/esu_reset.sv",
+    "build/late/src/rtl/esu_sram_256x64.sv",
+    "build/late/src/rtl/esu_sram_256x128.sv",
+    "build/late/src/rtl/esu_sram_64x256.sv",
+    "build/late/src/rtl/esu_exp2_rom.sv",
+    "build/late/src/rtl/esu_recip_rom.sv",
+    "build/late/src/rtl/esu_lane_input.sv",
+    "build/late/src/rtl/esu_lane_queue.sv",
+    "build/late/src/rtl/esu_lane_scale.sv",
+    "build/late/src/rtl/esu_lane_accum.sv",
+    "build/late/src/rtl/esu_lane.sv",
+    "build/late/src/rtl/esu_ingress.sv",
+    "build/late/src/rtl/esu_desc_queue.sv",
+    "build/late/src/rtl/esu_lane_choice.sv",
+    "build/late/src/rtl/esu_balancer.sv",
+    "build/late/src/rtl/esu_router.sv",
+    "build/late/src/rtl/esu_merge.sv",
+    "build/late/src/rtl/esu_normalizer.sv",
+    "build/late/src/rtl/esu_settings.sv",
+    "build/late/src/rtl/esu_ring_node.sv",
+    "build/late/src/rtl/esu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "esu_tb",
+    "files": [
+      "build/late/src/tb/esu_tables_pkg.sv",
+      "build/late/src/tb/esu_ref_pkg.sv",
+      "build/late/src/tb/esu_tb_random_pkg.sv",
+      "build/late/src/tb/esu_tb_probe_pkg.sv",
+      "build/late/src/tb/esu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=degrees",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets",
+      "+test=mismatch",
+      "+test=lanes",
+      "+test=scaling",
+      "+test=scan"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/late/src/model/esu_model.py",
+  "macros": [
+    "esu_lane",
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/esu/top.mk",
+    "sdc": [
+      "constraints/esu.func.sdc",
+      "constraints/esu.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_edges_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
