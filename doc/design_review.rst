@@ -76,7 +76,10 @@ named by their ``+test=`` argument in ``designs/esu.json``.
      - serious
      - The balancer keeps queued-edge counters with registered over-256 flags
        in the base revision.
-     - The late revision's bench cases and its sign-off ``frozen`` check.
+     - Late bench runs ``late_whole``, ``late_exact_half`` (a queue at
+       exactly 256), ``late_ties`` and ``late_after_split`` (a node under 2T
+       behind a large split node, with empty FIFOs), run by ``make
+       late-bench``; the late revision's sign-off ``frozen`` check.
    * - R8
      - The top SRAMs' M4 supply pins reach no grid.
      - minor

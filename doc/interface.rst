@@ -129,6 +129,19 @@ by one status exchange (about 20 ``ring_clk`` cycles). ``seq_mismatch`` and
 core has left reset and applied its first settings word; ``APPLIED`` is 0
 until then.
 
+Late revision. The late revision adds the register bits below and changes
+no port. The table above stays true of the base revision.
+
+=========  ============  ====  ============================================  ==========
+Address    Name          Type  Added field                                   Reset
+=========  ============  ====  ============================================  ==========
+0x000      ``SETTINGS``  RW    [4] keep_whole, whole-node rule enable        0x33330008
+0x002      ``APPLIED``   RO    [4] keep_whole in force in the core           0
+=========  ============  ====  ============================================  ==========
+
+In the late revision bits 15:5 of ``SETTINGS`` read as 0. Section 8 of the
+specification gives the rule and the bit's behavior on each reset.
+
 3. Lane ports
 =============
 
