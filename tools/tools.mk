@@ -17,6 +17,9 @@ EQUIV_JOB     := tools/eqcheck/job.yaml.in
 synthesize = $(SYNTH) $(SYNTH_SCRIPT) -top $(1) -files $(2) -sdc $(3) -out $(4) \
   -blackbox "$(5)" -threads $(6) -stages "$(7)" -keep "$(8)"
 
+# $(call synthesize_patch,module,source,netlist)
+synthesize_patch = $(SYNTH) tools/patch_synth.tcl $(1) $(2) $(3)
+
 # $(call write_reference,top,sources,reference,libraries)
 write_reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(4)) -o $(3) \
   --findings $(3).findings $(2)
@@ -45,4 +48,11 @@ check_equivalence = cd $$(realpath $(1)) && \
   sed -e 's|@TOP@|$(2)|g' -e 's|@THREADS@|$(4)|g' \
       -e "s|@LIBRARIES@|$(foreach lib,$(3),'$(lib)',)|" -e "s|,]|]|" \
       $(CURDIR)/$(EQUIV_JOB) > job.yaml && \
+  $(EQUIV) --config job.yaml
+
+# $(call check_netlists,folder,top,libraries,threads)
+check_netlists = cd $$(realpath $(1)) && \
+  sed -e 's|@TOP@|$(2)|g' -e 's|@THREADS@|$(4)|g' \
+      -e "s|@LIBRARIES@|$(foreach lib,$(3),'$(lib)',)|" -e "s|,]|]|" \
+      $(CURDIR)/tools/eqcheck/netlists.yaml.in > job.yaml && \
   $(EQUIV) --config job.yaml
