@@ -51,3 +51,4 @@ CI_STEPS := ci-own ci-function ci-lane-function ci-lane equiv-lane early-lane ci
 ci:
 	bash scripts/ci.sh $(CI_STEPS)
 include flow/late.mk
+include flow/esu_late/eco.mk

@@ -96,11 +96,15 @@ ESU_FEED_PITCH := 21.6
 ESU_FEED = python3 scripts/feed_points.py --def $(ESU_DIR)/2_4_power.def --toml signoff/esu.toml \
   --first $(ESU_FEED_FIRST) --pitch $(ESU_FEED_PITCH)
 
+# The late revision keeps the base's grid, so its configuration holds the
+# same feed points.
 feed-points-esu: $(ESU_DIR)/2_4_power.odb
 	$(ESU_FEED)
+	$(ESU_FEED) --toml signoff/esu_late.toml
 
 feed-check-esu: $(ESU_DIR)/2_4_power.odb
 	$(ESU_FEED) --check
+	$(ESU_FEED) --toml signoff/esu_late.toml --check
 
 # ------------------------------------------------------------------------
 # Hand-off
