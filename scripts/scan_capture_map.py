@@ -132,7 +132,10 @@ def main():
     try:
         inputs, instances = read_netlist(args.netlist, args.top)
         driven = drivers(instances)
-        chosen = sorted(name for name in instances if plain(name).startswith(tuple(args.flops)))
+        # Clock gates and other cells under a prefix are passed over, and
+        # a named flop that is no scan flop still fails below.
+        chosen = sorted(name for name in instances if plain(name).startswith(tuple(args.flops))
+                        and (SCAN_FLOP.match(instances[name][0]) or re.match(r"^(DFF|DHL|DLL)", instances[name][0])))
         if not chosen:
             raise NetlistError("no instance named %s* in %s" % (" or ".join(args.flops), args.netlist))
         lines = []
