@@ -8,6 +8,7 @@ EQUIV         := eqcheck
 
 SYNTH_SCRIPT  := tools/synth.tcl
 EQUIV_JOB     := tools/eqcheck/job.yaml.in
+EQUIV_NETLISTS_JOB := tools/eqcheck/netlists.yaml.in
 
 # ------------------------------------------------------------------------
 # Synthesis
@@ -54,5 +55,5 @@ check_equivalence = cd $$(realpath $(1)) && \
 check_netlists = cd $$(realpath $(1)) && \
   sed -e 's|@TOP@|$(2)|g' -e 's|@THREADS@|$(4)|g' \
       -e "s|@LIBRARIES@|$(foreach lib,$(3),'$(lib)',)|" -e "s|,]|]|" \
-      $(CURDIR)/tools/eqcheck/netlists.yaml.in > job.yaml && \
+      $(CURDIR)/$(EQUIV_NETLISTS_JOB) > job.yaml && \
   $(EQUIV) --config job.yaml
