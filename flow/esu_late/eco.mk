@@ -67,7 +67,7 @@ $(ESU_LATE_DIR)/6_final.gds: $(ESU_LATE_DIR)/6_final.def flow/common/merge_gds.p
 
 # The routed late netlist against the late RTL's synthesized netlist, with
 # the scan outputs left out. A copy with one patch gate inverted must fail.
-$(ESU_LATE_DIR)/equiv/report.json: $(ESU_LATE_DIR)/1_synth.v $(ESU_LATE_DIR)/6_final.v scripts/drop_outputs.py tools/eqcheck/netlists.yaml.in
+$(ESU_LATE_DIR)/equiv/report.json: $(ESU_LATE_DIR)/1_synth.v $(ESU_LATE_DIR)/6_final.v scripts/drop_outputs.py $(EQUIV_NETLISTS_JOB)
 	rm -rf $(ESU_LATE_DIR)/equiv && mkdir -p $(ESU_LATE_DIR)/equiv/in
 	python3 scripts/drop_outputs.py $(ESU_LATE_DIR)/1_synth.v $(ESU_LATE_DIR)/equiv/in/golden.v --top esu --ports scan_out
 	python3 scripts/drop_outputs.py $(ESU_LATE_DIR)/6_final.v $(ESU_LATE_DIR)/equiv/in/candidate.v --top esu --ports scan_out
@@ -81,7 +81,7 @@ equiv-late-bad: $(ESU_LATE_DIR)/equiv/report.json
 	! cmp -s $(ESU_LATE_DIR)/equiv/in/candidate.v $(ESU_LATE_DIR)/equiv_bad/in/candidate.v
 	status=0; ( $(call check_netlists,$(ESU_LATE_DIR)/equiv_bad,esu,$(ESU_LATE_LIBS),$(ESU_THREADS)) ) \
 	  > $(ESU_LATE_DIR)/logs/equiv_bad.log 2>&1 || status=$$?; \
-	  grep -h 'Verdict' $(ESU_LATE_DIR)/logs/equiv_bad.log; \
+	  tail -n 1 $(ESU_LATE_DIR)/logs/equiv_bad.log; \
 	  [ $$status -eq 1 ] || { echo "equiv-late-bad: FAIL, exit $$status where 1 (not equivalent) was due"; exit 1; }
 	@echo "equiv-late-bad: a patch gate turned from XNOR to XOR was found"
 
