@@ -3,7 +3,7 @@
 # ==========================================================================
 
 ESU_ROUTED_IMAGE := doc/images/esu_routed.png
-ESU_HANDOFF      := build/handoff
+ESU_HANDOFF      := build/handoff/esu
 ESU_SIGNOFF_JOBS := 4
 ESU_LANE_GDS     ?= build/esu_lane/6_final.gds
 
@@ -122,7 +122,8 @@ $(ESU_HANDOFF)/esu.gds: $(ESU_DIR)/6_final.gds $(ESU_DIR)/6_final.shift.figures 
 	cp $(ESU_VIEWS) $(ESU_HANDOFF)/
 	cp $(ESU_DIR)/6_final.v $(ESU_HANDOFF)/esu.v
 	cp $(ESU_DIR)/6_final.def $(ESU_HANDOFF)/esu.def
-	cp $(ESU_DIR)/6_final.func.spef $(ESU_HANDOFF)/esu.spef
+	cp $(ESU_DIR)/6_final.func.spef $(ESU_HANDOFF)/esu.func.spef
+	cp $(ESU_DIR)/6_final.shift.spef $(ESU_HANDOFF)/esu.shift.spef
 	cp $(ESU_FUNC_SDC) $(ESU_SHIFT_SDC) $(ESU_HANDOFF)/
 	cp $(ESU_DIR)/6_final.gds $@
 

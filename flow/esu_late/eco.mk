@@ -104,6 +104,41 @@ scan-check-late: $(LANE_EXPORT) $(CHECKS_DIR)/esu_late/esu.v $(SCAN_BENCH) scrip
 OWN_CHECKS += equiv-late equiv-late-bad frozen-late scan-check-late
 
 # ------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------
+
+# Each level goes to a folder of its own under build/handoff. The routed
+# databases stay in the build folders.
+$(ESU_LATE_DIR)/views/esu_%.lib: $(ESU_LATE_DIR)/6_final.func.figures $(ESU_FLOW)/views.tcl
+	$(call timed_step,$(ESU_LATE_DIR),views_$*,VIEW_CORNER=$* $(call ESU_LATE_LAYOUT,$(ESU_FLOW)/views.tcl))
+
+$(ESU_LATE_DIR)/views/esu.lef: $(ESU_LATE_DIR)/views/esu_slow.lib
+
+ESU_LATE_VIEWS := $(ESU_LATE_DIR)/views/esu.lef $(addprefix $(ESU_LATE_DIR)/views/esu_,slow.lib typical.lib fast.lib)
+
+build/handoff/esu_late/esu.gds: $(ESU_LATE_DIR)/6_final.gds $(ESU_LATE_DIR)/6_final.shift.figures $(ESU_LATE_VIEWS)
+	mkdir -p $(dir $@)
+	cp $(ESU_LATE_VIEWS) $(dir $@)
+	cp $(ESU_LATE_DIR)/6_final.v $(dir $@)esu.v
+	cp $(ESU_LATE_DIR)/6_final.def $(dir $@)esu.def
+	cp $(ESU_LATE_DIR)/6_final.func.spef $(dir $@)esu.func.spef
+	cp $(ESU_LATE_DIR)/6_final.shift.spef $(dir $@)esu.shift.spef
+	cp $(ESU_FUNC_SDC) $(ESU_SHIFT_SDC) $(dir $@)
+	cp $< $@
+
+build/handoff/esu_lane/esu_lane.gds: $(LANE_DIR)/6_final.gds $(LANE_VIEW_DIR)/esu_lane.lef \
+                                     $(foreach corner,$(LANE_CORNERS),$(LANE_VIEW_DIR)/esu_lane_$(corner).lib)
+	mkdir -p $(dir $@)
+	cp $(LANE_VIEW_DIR)/esu_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEW_DIR)/esu_lane_$(corner).lib) $(dir $@)
+	cp $(LANE_DIR)/6_final.v $(dir $@)esu_lane.v
+	cp $(LANE_DIR)/6_final.def $(dir $@)esu_lane.def
+	cp $(LANE_DIR)/6_final.spef $(dir $@)esu_lane.spef
+	cp $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC) $(dir $@)
+	cp $< $@
+
+handoff: build/handoff/esu_lane/esu_lane.gds build/handoff/esu_late/esu.gds
+
+# ------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------
 
