@@ -142,3 +142,19 @@ The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 each through a segment of top registers and one chain of one lane. Chains
 shift on ``scan_clk`` with ``scan_mode`` and ``scan_enable`` at 1. Every clock
 gate opens while ``scan_enable`` is 1.
+
+6. Late revision
+================
+
+The late revision (specification, section 8) is the base's routed top with
+the whole-node rule patched in. It has the same ports, pins, outline, lanes,
+SRAMs, clock tree and grid, and the same Liberty boundary, so the chip takes
+it with the same views and the same feed points. The rule is off after
+reset. The only change that the chip can see is on the register ring:
+``SETTINGS`` bit 4 (``keep_whole``) is writable, and ``SETTINGS`` and
+``APPLIED`` read it back at bit 4, where the base reads 0. With the bit at 0
+every port behaves as in the base, cycle for cycle.
+
+The six registers of the change join existing leaves of their own clocks and
+existing scan chains, so that the chains are one or two flops longer. The
+insertion delay and skew of section 2.1 hold for both revisions.
