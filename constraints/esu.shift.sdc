@@ -78,14 +78,3 @@ set_false_path -hold -from $reset_inputs
 # shift check (scripts/scan_shift_check.sh, tests/scan/esu_scan_capture_check.sv)
 # asserts at every shift edge that each of these flops loads its SI source.
 set_false_path -hold -to [get_pins {u_settings.captured_word*/D}]
-
-# --------------------------------------------------------------------------
-# South inputs
-# --------------------------------------------------------------------------
-
-# While the chains shift, the ingress flops behind the south inputs take SI
-# as well. Hold from those pins into their D pins would only pad the
-# functional paths, whose window between the 722 ps budget and hold is
-# narrow, so it is cut. The same scan shift check holds every ingress flop
-# to its SI source at each shift edge while every input toggles.
-set_false_path -hold -from [get_ports {edge_valid edge_data[*]}] -to [get_pins {u_ingress.*/D}]

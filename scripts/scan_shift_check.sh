@@ -135,13 +135,12 @@ fi
 # ------------------------------------------------------------------------
 
 # The shift constraints cut hold into the D pins of the top's settings
-# capture flops and of the ingress flops behind the south inputs. Each of
-# them is checked against the chain element that drives its SI pin, found
-# in the netlist under test.
+# capture flops. Each of them is checked against the chain element that
+# drives its SI pin, found in the netlist under test.
 capture_flops=0
 if [ "$level" = esu ]; then
   capture_map=$build/esu_scan_capture_map.sv
-  python3 scripts/scan_capture_map.py --netlist "$netlist" --flops u_settings.captured_word u_ingress. \
+  python3 scripts/scan_capture_map.py --netlist "$netlist" --flops u_settings.captured_word \
     --scope esu_scan_tb.dut --clock esu_scan_tb.scan_clk --enable esu_scan_tb.dut.scan_enable \
     --out "$capture_map" > "$build/capture_map.log" 2>&1 || { cat "$build/capture_map.log" >&2; fail "no settings capture map"; }
   capture_flops=$(sed -n 's/^scan_capture_map: \([0-9]*\) flops.*/\1/p' "$build/capture_map.log")

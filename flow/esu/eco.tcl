@@ -39,7 +39,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set setup [worst_slack -corner $corner -max]
     set hold  [worst_slack -corner $corner -min]
     puts [format "eco %s round %d %s: setup %.1f ps, hold %.1f ps" $mode $round $corner $setup $hold]
-    if {$hold < 0 || ($mode eq "func" && $setup < 0)} { set clean 0 }
+    if {$hold < 0 || ($mode eq "func" && $corner eq "slow" && $setup < $eco_setup_margin)} { set clean 0 }
   }
 
   # Case analysis holds scan_enable in both modes and hides its tree from
@@ -68,7 +68,7 @@ for {set round 1} {$round <= 3} {incr round} {
   read_tree_constraints $sdc
   set_max_transition $default_max_slew [current_design]
   repair_timing -hold -hold_margin [dict get $eco_hold_margin $mode] -setup_margin $eco_hold_setup_margin {*}[missed_hold_options] -max_utilization 70
-  if {$mode eq "func"} { repair_timing -setup -max_utilization 70 }
+  if {$mode eq "func"} { repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 70 }
   pad_lane_choice
   detailed_placement
 

@@ -101,7 +101,9 @@ set clock_max_slew      45
 # Sign-off's extraction reads hold up to 4 ps worse than the router's on
 # the input ports' padded paths, so the functional repair on extracted
 # wires aims 15 ps past zero. Its hold repair keeps setup, which the shift
-# mode's repair cannot see, so shift and the estimated stages keep 10 ps.
+# mode's repair cannot see. Shift mode pads the same input paths, and the
+# functional padding already covers most of them, so its repair on
+# extracted wires aims only 5 ps past zero and the estimated stages 10 ps.
 set routed_hold_margin  10
 
 # Hold buffers go where they leave setup this much slack, so that on the
@@ -109,7 +111,12 @@ set routed_hold_margin  10
 # the longest path into the ingress they had taken 75 ps at the slow corner.
 set hold_setup_margin     40
 set eco_hold_setup_margin 10
-set eco_hold_margin     [dict create func 15 shift 10]
+set eco_hold_margin     [dict create func 15 shift 5]
+
+# Setup on the south inputs ends within a ps of zero, and sign-off's own
+# extraction reads it a little differently, so the functional repair on
+# extracted wires aims 5 ps past zero.
+set eco_setup_margin    5
 
 # Behind the tree, repair may use SLVT and the HB delay cells, which hold
 # repair needs far fewer of than plain buffers.
