@@ -59,14 +59,16 @@ ci-late: late-src
 # Whole sign-off, outside CI
 # ------------------------------------------------------------------------
 
-# Both levels from a clean checkout to GDS, the command at each level (the
-# lane first, because the top rests on its run) and the own checks. Every
-# part runs, and the target fails if any of them does.
+# The lane and both revisions of the top from a clean checkout to GDS, the
+# command at each (the lane first, because the top rests on its run) and
+# the own checks. Every part runs, and the target fails if any of them
+# does. RELEASE=--release applies the release bars.
 .PHONY: signoff
 signoff:
-	$(MAKE) final-lane views-lane final-esu
+	$(MAKE) final-lane views-lane final-esu final-late
 	status=0; \
-	$(MAKE) signoff-lane SIGNOFF_FLAGS=--record || status=1; \
-	$(MAKE) signoff-esu SIGNOFF_FLAGS=--record || status=1; \
+	$(MAKE) signoff-lane SIGNOFF_FLAGS="--record $(RELEASE)" || status=1; \
+	$(MAKE) signoff-esu SIGNOFF_FLAGS="--record $(RELEASE)" || status=1; \
+	$(MAKE) signoff-late SIGNOFF_FLAGS="--record $(RELEASE)" || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
