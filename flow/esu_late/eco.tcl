@@ -240,10 +240,26 @@ proc nearest_register {flop pattern} {
   return $best
 }
 
-# The chain link behind a flop: the SI pin that its QN reaches through
-# buffers and inverters
+# The chain link behind a flop. A new flop goes in ahead of the first load
+# on its QN net that leads to the next flop's SI pin through buffers and
+# inverters of one load each, so that any hold padding of the link stays
+# between the new flop and the next one. Where the link shares a buffer
+# with other loads, the new flop goes in at the SI pin itself.
 proc next_link {flop} {
-  set nets [list [pin_net $flop QN]]
+  set start [pin_net $flop QN]
+  foreach first [$start getITerms] {
+    if {[$first isOutputSignal]} continue
+    set iterm $first
+    while 1 {
+      if {[[$iterm getMTerm] getName] eq "SI"} { return $first }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB\d|INV)} [[$inst getMaster] getName]]} break
+      set loads [lsearch -all -inline -not -exact [[pin_net $inst Y] getITerms] [$inst findITerm Y]]
+      if {[llength $loads] != 1} break
+      set iterm [lindex $loads 0]
+    }
+  }
+  set nets [list $start]
   while {[llength $nets]} {
     set nets [lassign $nets net]
     foreach iterm [$net getITerms] {
