@@ -44,39 +44,40 @@ here. The sinks are the registers of the top and of the four lanes and the
 clock pins of all 16 SRAMs. The arrival at each sink is taken midway between
 its early and late arrival under the 5% derates, and counts from the clock
 edge at the block pin, which the constraints drive with a BUFx4. The figures
-below come from ``make clock-report`` on the routed build of runs R008
-(lane) and R011 (top), with the parasitics that sign-off extracted at each
-corner. "Top mean" is the mean over the top's own registers, from which the
-port budgets count (section 3).
+below come from ``make clock-report`` on the routed build of run R014
+(commit 48b03bc, both levels on their exact outlines), with the parasitics
+that sign-off extracted at each corner.
 
-==============  =====  ======  ======  ========  =========  ========  =========  =============
-Clock           Mode   Corner  Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Top mean (ps)
-==============  =====  ======  ======  ========  =========  ========  =========  =============
-``clk``         func   SS      44,036  582.9     628.1      700.7     117.8      624.3
-``clk``         func   TT      44,036  421.8     452.9      505.3     83.5       450.9
-``clk``         func   FF      44,036  326.8     352.7      394.2     67.3       352.1
-``ring_clk``    func   SS      120     466.4     467.2      468.0     1.6        467.2
-``ring_clk``    func   TT      120     352.8     354.2      355.7     2.8        354.2
-``ring_clk``    func   FF      120     285.2     286.8      289.0     3.9        286.8
-``scan_clk``    shift  SS      44,156  314.8     627.1      700.5     385.7      620.5
-``scan_clk``    shift  TT      44,156  232.8     449.2      502.2     269.4      445.4
-``scan_clk``    shift  FF      44,156  185.7     348.0      389.9     204.2      346.1
-==============  =====  ======  ======  ========  =========  ========  =========  =============
+==============  =====  ======  ======  ========  =========  ========  =========
+Clock           Mode   Corner  Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+==============  =====  ======  ======  ========  =========  ========  =========
+``clk``         func   SS      44,040  536.9     572.5      658.3     121.4
+``clk``         func   TT      44,040  378.6     409.0      466.3     87.7
+``clk``         func   FF      44,040  288.7     316.0      357.3     68.6
+``ring_clk``    func   SS      120     154.2     156.0      158.6     4.4
+``ring_clk``    func   TT      120     109.1     110.0      111.3     2.2
+``ring_clk``    func   FF      120     83.6      84.2       85.1      1.5
+``scan_clk``    shift  SS      44,160  469.1     687.4      823.5     354.4
+``scan_clk``    shift  TT      44,160  320.4     481.3      572.1     251.7
+``scan_clk``    shift  FF      44,160  237.5     364.7      429.5     192.0
+==============  =====  ======  ======  ========  =========  ========  =========
 
 The sinks of ``clk`` at SS divide as follows.
 
 =====================  ======  ========  =========  ========  =========
 Sinks                  Count   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 =====================  ======  ========  =========  ========  =========
-top registers          10,392  598.2     624.3      644.9     46.7
-lane registers         33,628  596.3     629.3      680.0     83.7
-SRAM clock pins        16      582.9     623.9      700.7     117.8
+top registers          10,396  551.0     576.2      626.6     75.6
+lane registers         33,628  547.8     571.3      624.2     76.4
+SRAM clock pins        16      536.9     572.0      658.3     121.4
 =====================  ======  ========  =========  ========  =========
 
 At every corner the earliest and latest sinks of ``clk`` are SRAM clock pins,
-whose arrivals rest on the typical-only fakeram views and are estimates. In
-shift mode ``scan_clk`` drives both trees, and it reaches the ring node's
-registers about 300 ps before the core's at SS, hence the wide skew.
+whose arrivals rest on the typical-only fakeram views and are estimates. The
+ring node's registers hang from copies of the ring clock mux, which the tree
+builder made, hence the short ``ring_clk`` insertion. In shift mode
+``scan_clk`` drives both trees, and it reaches the ring node's registers
+about 260 ps before the core's at SS, hence the wide skew.
 
 3. Port timing
 ==============

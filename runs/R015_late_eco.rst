@@ -50,4 +50,29 @@ the base's (``make frozen-late``), and the scan shift check runs through all
 16 chains of the late revision with 1,251 capture flops held to their scan
 inputs (``make scan-check-late``).
 
+Sign-off's logic group on this late top (``--only
+frozen,equiv,structure,crossings,goals``) passed frozen (6 of 6), equiv,
+structure and crossings, with 93 cells added and moved against the goal of
+300. Its timing group passed slack, electrical, clocks and sdc, and failed
+constrained and exceptions on the shift-mode hold cut that R014 describes.
+
+The base was then rebuilt without that cut (commit 2bf12a2), and the stage
+ran again on it. Its first run there read hold -146.9 ps at FF in shift: a
+new flop had gone in at the next flop's SI pin, behind the delay cells of a
+link between the ring and core trees. Since commit dafde6e a new flop goes
+in at the first load of its neighbour's QN net, so the link keeps its
+padding. That run gave:
+
+=======================  ============
+Figure                   Late top
+=======================  ============
+Setup at SS, func (ps)   +4.9
+Hold at FF, func (ps)    +6.8
+Hold at FF, shift (ps)   +5.5
+Cells added              104
+Cells moved              10
+Cells removed            6
+=======================  ============
+
+It is proved equivalent to the late RTL's synthesized netlist as before.
 The whole sign-off of ``esu_late`` was not run in this record.

@@ -33,6 +33,11 @@ R011   top     0c00673     sign-off     +0.5      0          +10.6        0     
 R012   lane    8bcacae     sign-off     +10.6     0          +7.0         0         0      52,308
 R013   top     9b197d5     mutants      --        --         --           --        --     --
 R013   lane    9b197d5     mutants      --        --         --           --        --     --
+R014   lane    48b03bc     sign-off     +6.6      0          +7.9         0         0      52,077
+R014   top     48b03bc     sign-off     +2.3      0          +9.3         0         0      73,925
+R015   late    dafde6e     ECO          +4.9      0          +5.5         --        --     +104, 10 moved
+R016   top     2bf12a2     timing       +0.5      0          +3.1         --        --     --
+R016   late    140d069     logic        --        --         --           --        --     --
 =====  ======  ==========  ===========  ========  =========  ===========  ========  =====  ==============
 
 2. Records
@@ -42,8 +47,11 @@ The records of the runs are in this folder, one file per run that decided
 something: ``R001_first_synthesis.rst``, ``R004_top_placement.rst``,
 ``R005_top_restructured.rst``, ``R006_lane_signoff.rst``,
 ``R007_top_signoff.rst``, ``R008_lane_signoff.rst``, ``R009_top_grid.rst``,
-``R010_top_clock.rst``, ``R011_top_signoff.rst``, ``R012_lane_bench.rst`` and
-``R013_assertions.rst``.
+``R010_top_clock.rst``, ``R011_top_signoff.rst``, ``R012_lane_bench.rst``,
+``R013_assertions.rst``, ``R014_clean_signoff.rst`` and ``R015_late_eco.rst``.
+R016 is described in R014 and R015: sign-off's timing group on the top of
+commit 2bf12a2, and its logic group (equiv, structure, crossings, frozen) on
+the late top of commit 140d069. R015's figures are the layout's own timing.
 From R006 on, WNS and hold are sign-off's figures on the routed layout with
 extracted parasitics (hold at the fast corner), the DRC column is the sign-off
 deck's marker count outside the rules that stock blocks also break, "met"
