@@ -62,13 +62,17 @@ ci-late: late-src
 # The lane and both revisions of the top from a clean checkout to GDS, the
 # command at each (the lane first, because the top rests on its run) and
 # the own checks. Every part runs, and the target fails if any of them
-# does. RELEASE=--release applies the release bars.
+# does. A plain run writes its figures to runs/signoff.csv; RELEASE=--release
+# applies the release bars instead and compares the figures with that
+# record, since the command takes the two flags only apart.
+SIGNOFF_RUN_FLAGS = $(if $(RELEASE),$(RELEASE),--record)
+
 .PHONY: signoff
 signoff:
 	$(MAKE) final-lane views-lane final-esu final-late
 	status=0; \
-	$(MAKE) signoff-lane SIGNOFF_FLAGS="--record $(RELEASE)" || status=1; \
-	$(MAKE) signoff-esu SIGNOFF_FLAGS="--record $(RELEASE)" || status=1; \
-	$(MAKE) signoff-late SIGNOFF_FLAGS="--record $(RELEASE)" || status=1; \
+	$(MAKE) signoff-lane SIGNOFF_FLAGS="$(SIGNOFF_RUN_FLAGS)" || status=1; \
+	$(MAKE) signoff-esu SIGNOFF_FLAGS="$(SIGNOFF_RUN_FLAGS)" || status=1; \
+	$(MAKE) signoff-late SIGNOFF_FLAGS="$(SIGNOFF_RUN_FLAGS)" || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
