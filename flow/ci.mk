@@ -38,13 +38,28 @@ early-esu: synth-esu
 # Own checks on the RTL
 # ------------------------------------------------------------------------
 
-ci-own:
+ci-own: docs-check
 	bash scripts/trace_compare.sh
 	bash tests/cases/trace_negative.sh
 	bash scripts/reset_x_check.sh
 	bash tests/cases/reset_x_negative.sh
 	bash tests/cases/assertions_negative.sh
 	bash tests/model_check.sh
+
+# ------------------------------------------------------------------------
+# Documents
+# ------------------------------------------------------------------------
+
+# Every committed reStructuredText document parses without a warning, and
+# the failing case is seen to fail.
+RST_DOCS = $(filter-out tests/cases/rst_bad/%,$(shell git ls-files '*.rst'))
+
+.PHONY: docs-check
+docs-check:
+	python3 scripts/check_rst.py $(RST_DOCS)
+	@mkdir -p build; if python3 scripts/check_rst.py tests/cases/rst_bad/*.rst > build/check_rst_negative.log 2>&1; then \
+	  echo "docs-check: FAIL, the failing case passed"; exit 1; \
+	else echo "docs-check: failing case fails as it should"; fi
 
 # ------------------------------------------------------------------------
 # Late revision

@@ -3,9 +3,9 @@
    R001_first_synthesis.rst  first synthesis of both levels
    ==========================================================================
 
-=================================
+===================================
 R001 First synthesis of both levels
-=================================
+===================================
 
 Both levels were synthesized at full size with the 1.111 ns clock from
 commit 7f72f3b, the lane with ``FEATURE_COLUMNS`` = 8 and the top with the

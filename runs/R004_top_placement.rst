@@ -3,9 +3,9 @@
    R004_top_placement.rst  first placement of the top
    ==========================================================================
 
-==============================
+===============================
 R004 First placement of the top
-==============================
+===============================
 
 The top was placed from commit d0d36bd with a stand-in lane view made from the
 lane's floorplan (inputs needed by 667 ps, outputs valid 778 ps after the

@@ -3,9 +3,9 @@
    R006_lane_signoff.rst  first whole sign-off run of the lane
    ==========================================================================
 
-========================================
+=========================================
 R006 First whole sign-off run of the lane
-========================================
+=========================================
 
 The lane was taken from placement through the clock tree, routing, fill and
 GDS (commit 35e764e) and signed off whole with ``--record``. The verdict was

@@ -3,9 +3,9 @@
    R007_top_signoff.rst  first whole sign-off run of the top
    ==========================================================================
 
-=======================================
+========================================
 R007 First whole sign-off run of the top
-=======================================
+========================================
 
 The top was routed with the lanes' routed views (commit e1010f8): the lanes
 stay on the clock root, so the tree reaches their pins earlier by the

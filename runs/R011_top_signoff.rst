@@ -3,9 +3,9 @@
    R011_top_signoff.rst  top whole sign-off, SIGNOFF PASS
    ==========================================================================
 
-====================================
+=====================================
 R011 Top whole sign-off, SIGNOFF PASS
-====================================
+=====================================
 
 The top was rebuilt on the lane of run R008 at commit 0c00673: the grid of
 run R009, each SRAM on a register leaf of its own behind a BUFx8, pdngen's
