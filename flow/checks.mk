@@ -10,6 +10,12 @@ CHECKS_TIMEOUT := 1800
 CHECK_BUILD    ?= build
 SIGNOFF_DIR    := $(CHECK_BUILD)/signoff
 
+# The top under flat timing and the clock report: the base (esu), or the
+# late revision (esu_late), whose results go to folders and logs of their
+# own. The late revision is read only once sign-off has extracted it.
+CHECK_TOP      ?= esu
+CHECK_SUFFIX   := $(if $(filter esu,$(CHECK_TOP)),,_$(patsubst esu_%,%,$(CHECK_TOP)))
+
 # ------------------------------------------------------------------------
 # Layouts under check
 # ------------------------------------------------------------------------
@@ -73,14 +79,14 @@ FLAT_TIMING := timeout $(CHECKS_TIMEOUT) $(call run_layout,scripts/flat_timing.t
 # sign-off's netlist gives the flow's final netlist of the same layout.
 flat_netlist   = $(firstword $(wildcard $(SIGNOFF_DIR)/$(1)/layout/final.v) $(CHECK_BUILD)/$(1)/6_final.v)
 flat_spef      = $(SIGNOFF_DIR)/$(2)/parasitics/$(if $(filter slow,$(1)),SS,FF).spef
-flat_extracted = $(and $(wildcard $(call flat_spef,$(1),esu)),$(wildcard $(call flat_spef,$(1),esu_lane)))
+flat_extracted = $(and $(wildcard $(call flat_spef,$(1),$(CHECK_TOP))),$(wildcard $(call flat_spef,$(1),esu_lane)))
 flat_exports   = $(if $(and $(call flat_extracted,slow),$(call flat_extracted,fast)),,$(LANE_EXPORT) $(ESU_EXPORT))
 
 flat_arguments = $(strip -corner $(1) -func_sdc $(ESU_FUNC_SDC) -shift_sdc $(ESU_SHIFT_SDC) \
   $(if $(call flat_extracted,$(1)), \
     -parasitics extracted -clocks propagated \
-    -top_netlist $(call flat_netlist,esu) -lane_netlist $(call flat_netlist,esu_lane) \
-    -top_spef $(call flat_spef,$(1),esu) -lane_spef $(call flat_spef,$(1),esu_lane), \
+    -top_netlist $(call flat_netlist,$(CHECK_TOP)) -lane_netlist $(call flat_netlist,esu_lane) \
+    -top_spef $(call flat_spef,$(1),$(CHECK_TOP)) -lane_spef $(call flat_spef,$(1),esu_lane), \
     -parasitics estimated -clocks ideal \
     -top_netlist $(ESU_EXPORT) -lane_netlist $(LANE_EXPORT) \
     -top_spef $(CHECKS_DIR)/esu/esu.estimated.spef -lane_spef $(CHECKS_DIR)/lane/esu_lane.estimated.spef))
@@ -92,9 +98,10 @@ flat-timing: $(flat_exports)
 	for corner in slow fast; do \
 	  start=$$(date +%s); \
 	  if [ $$corner = slow ]; then arguments="$(call flat_arguments,slow)"; else arguments="$(call flat_arguments,fast)"; fi; \
-	  FLAT_TIMING_ARGS="$$arguments" $(FLAT_TIMING) > $(CHECKS_DIR)/logs/flat_timing_$$corner.log 2>&1 || status=1; \
-	  grep '^flat_timing' $(CHECKS_DIR)/logs/flat_timing_$$corner.log || tail -n 20 $(CHECKS_DIR)/logs/flat_timing_$$corner.log; \
-	  echo "flat_timing $$corner $$(( $$(date +%s) - start )) s" | tee -a $(CHECKS_DIR)/logs/runtimes.txt; \
+	  log=$(CHECKS_DIR)/logs/flat_timing$(CHECK_SUFFIX)_$$corner.log; \
+	  FLAT_TIMING_ARGS="$$arguments" $(FLAT_TIMING) > $$log 2>&1 || status=1; \
+	  grep '^flat_timing' $$log || tail -n 20 $$log; \
+	  echo "flat_timing$(CHECK_SUFFIX) $$corner $$(( $$(date +%s) - start )) s" | tee -a $(CHECKS_DIR)/logs/runtimes.txt; \
 	done; \
 	exit $$status
 
@@ -107,19 +114,19 @@ flat-timing-bad: $(flat_exports)
 # ------------------------------------------------------------------------
 
 CLOCK_REPORT     := timeout $(CHECKS_TIMEOUT) $(call run_layout,scripts/clock_report.tcl)
-CLOCK_REPORT_DIR := $(CHECKS_DIR)/clock_report
+CLOCK_REPORT_DIR := $(CHECKS_DIR)/clock_report$(CHECK_SUFFIX)
 
 # $(call clock_arguments,corner,corner name)
 clock_arguments = -corner $(1) -func_sdc $(ESU_FUNC_SDC) -shift_sdc $(ESU_SHIFT_SDC) \
-  -top_netlist $(call flat_netlist,esu) -lane_netlist $(call flat_netlist,esu_lane) \
-  -top_spef $(SIGNOFF_DIR)/esu/parasitics/$(2).spef -lane_spef $(SIGNOFF_DIR)/esu_lane/parasitics/$(2).spef \
+  -top_netlist $(call flat_netlist,$(CHECK_TOP)) -lane_netlist $(call flat_netlist,esu_lane) \
+  -top_spef $(SIGNOFF_DIR)/$(CHECK_TOP)/parasitics/$(2).spef -lane_spef $(SIGNOFF_DIR)/esu_lane/parasitics/$(2).spef \
   -figures $(CLOCK_REPORT_DIR)/$(2).figures
 
 # Each corner runs in a session of its own. The figures are joined only
 # when every corner holds a section for each mode.
 clock-report:
 	@mkdir -p $(CHECKS_DIR)/logs $(CLOCK_REPORT_DIR)
-	@rm -f $(CLOCK_REPORT_DIR)/* $(CHECKS_DIR)/clock_report.figures
+	@rm -f $(CLOCK_REPORT_DIR)/* $(CHECKS_DIR)/clock_report$(CHECK_SUFFIX).figures
 	@status=0; \
 	for corner in SS TT FF; do \
 	  start=$$(date +%s); \
@@ -128,11 +135,11 @@ clock-report:
 	    TT) arguments="$(call clock_arguments,typical,TT)" ;; \
 	    FF) arguments="$(call clock_arguments,fast,FF)" ;; \
 	  esac; \
-	  log=$(CHECKS_DIR)/logs/clock_report_$$corner.log; \
+	  log=$(CHECKS_DIR)/logs/clock_report$(CHECK_SUFFIX)_$$corner.log; \
 	  CLOCK_REPORT_ARGS="$$arguments" $(CLOCK_REPORT) > $$log 2>&1 || status=1; \
 	  grep '^clock_report: ' $$log || tail -n 20 $$log; \
 	  grep '^clock_report  ' $$log >> $(CLOCK_REPORT_DIR)/table.txt || true; \
-	  echo "clock_report $$corner $$(( $$(date +%s) - start )) s" | tee -a $(CHECKS_DIR)/logs/runtimes.txt; \
+	  echo "clock_report$(CHECK_SUFFIX) $$corner $$(( $$(date +%s) - start )) s" | tee -a $(CHECKS_DIR)/logs/runtimes.txt; \
 	  for mode in func shift; do \
 	    grep -q "^$${mode}_$${corner}_clocks " $(CLOCK_REPORT_DIR)/$$corner.figures 2>/dev/null || \
 	      { echo "clock_report: FAIL: no $$mode section at $$corner"; status=1; }; \
@@ -141,8 +148,8 @@ clock-report:
 	printf 'clock_report  %-3s %-6s %-9s %-6s %6s  %7s  %7s  %7s  %7s\n' corner mode clock group sinks min mean max skew; \
 	cat $(CLOCK_REPORT_DIR)/table.txt; \
 	[ $$status -eq 0 ] || exit 1; \
-	cat $(CLOCK_REPORT_DIR)/SS.figures $(CLOCK_REPORT_DIR)/TT.figures $(CLOCK_REPORT_DIR)/FF.figures > $(CHECKS_DIR)/clock_report.figures; \
-	echo "clock_report: PASS, figures in $(CHECKS_DIR)/clock_report.figures"
+	cat $(CLOCK_REPORT_DIR)/SS.figures $(CLOCK_REPORT_DIR)/TT.figures $(CLOCK_REPORT_DIR)/FF.figures > $(CHECKS_DIR)/clock_report$(CHECK_SUFFIX).figures; \
+	echo "clock_report: PASS, figures in $(CHECKS_DIR)/clock_report$(CHECK_SUFFIX).figures"
 
 clock-report-bad:
 	tests/cases/clock_report_negative.sh "$(CLOCK_REPORT)" "$(call clock_arguments,fast,FF)"
