@@ -76,7 +76,9 @@ ci-late: late-src
 
 # The lane and both revisions of the top from a clean checkout to GDS, the
 # command at each (the lane first, because the top rests on its run) and
-# the own checks. Every part runs, and the target fails if any of them
+# the own checks. The top is built by a make of its own, which finds the
+# lane's views; in the same make it would be built on the stand-in views
+# and built again later. Every part runs, and the target fails if any of them
 # does. A plain run writes its figures to runs/signoff.csv; RELEASE=--release
 # applies the release bars instead and compares the figures with that
 # record, since the command takes the two flags only apart.
@@ -84,7 +86,8 @@ SIGNOFF_RUN_FLAGS = $(if $(RELEASE),$(RELEASE),--record)
 
 .PHONY: signoff
 signoff:
-	$(MAKE) final-lane views-lane final-esu final-late
+	$(MAKE) final-lane views-lane
+	$(MAKE) final-esu final-late
 	status=0; \
 	$(MAKE) signoff-lane SIGNOFF_FLAGS="$(SIGNOFF_RUN_FLAGS)" || status=1; \
 	$(MAKE) signoff-esu SIGNOFF_FLAGS="$(SIGNOFF_RUN_FLAGS)" || status=1; \

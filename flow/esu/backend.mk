@@ -133,7 +133,7 @@ $(ESU_HANDOFF)/esu.gds: $(ESU_DIR)/6_final.gds $(ESU_DIR)/6_final.shift.figures 
 
 .PRECIOUS: $(ESU_DIR)/6_final.%.sum
 
-.PHONY: cts-esu route-esu final-esu timing-final-esu picture-routed-esu signoff-esu handoff \
+.PHONY: cts-esu route-esu final-esu timing-final-esu picture-routed-esu signoff-esu handoff handoff-files \
         feed-points-esu feed-check-esu
 
 cts-esu:   $(ESU_DIR)/4_2_shift_hold.odb
@@ -149,4 +149,11 @@ picture-routed-esu: $(ESU_ROUTED_IMAGE)
 signoff-esu: final-esu timing-final-esu feed-check-esu
 	signoff run signoff/esu.toml -j $(ESU_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-handoff: $(ESU_HANDOFF)/esu.gds
+# The top is handed off once it rests on the lane's own views, which a make
+# sees only if they exist when it starts: the lane comes first, by a make of
+# its own.
+handoff:
+	$(MAKE) final-lane views-lane
+	$(MAKE) handoff-files
+
+handoff-files: $(ESU_HANDOFF)/esu.gds

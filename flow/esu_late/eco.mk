@@ -149,7 +149,7 @@ build/handoff/esu_lane/esu_lane.gds: $(LANE_DIR)/6_final.gds $(LANE_VIEW_DIR)/es
 	cp $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC) $(dir $@)
 	cp $< $@
 
-handoff: build/handoff/esu_lane/esu_lane.gds build/handoff/esu_late/esu.gds
+handoff-files: build/handoff/esu_lane/esu_lane.gds build/handoff/esu_late/esu.gds
 
 # ------------------------------------------------------------------------
 # Targets
