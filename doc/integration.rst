@@ -43,23 +43,23 @@ The chip balances its own tree against the insertion delay at ``clk`` given
 here. The sinks are the registers of the top and of the four lanes and the
 clock pins of all 16 SRAMs. The arrival at each sink is taken midway between
 its early and late arrival under the 5% derates, and counts from the clock
-edge at the block pin, which the constraints drive with a BUFx4. The figures
-below come from ``make clock-report`` on the routed build of run R014
-(commit 48b03bc, both levels on their exact outlines), with the parasitics
-that sign-off extracted at each corner.
+edge at the block pin, which the constraints drive with a BUFx4. The
+figures below come from ``make clock-report`` on the routed build of run
+R017 (commit 5228040, from a clean checkout), with the parasitics that
+sign-off extracted at each corner.
 
 ==============  =====  ======  ======  ========  =========  ========  =========
 Clock           Mode   Corner  Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ==============  =====  ======  ======  ========  =========  ========  =========
-``clk``         func   SS      44,040  536.9     572.5      658.3     121.4
-``clk``         func   TT      44,040  378.6     409.0      466.3     87.7
-``clk``         func   FF      44,040  288.7     316.0      357.3     68.6
-``ring_clk``    func   SS      120     154.2     156.0      158.6     4.4
-``ring_clk``    func   TT      120     109.1     110.0      111.3     2.2
-``ring_clk``    func   FF      120     83.6      84.2       85.1      1.5
-``scan_clk``    shift  SS      44,160  469.1     687.4      823.5     354.4
-``scan_clk``    shift  TT      44,160  320.4     481.3      572.1     251.7
-``scan_clk``    shift  FF      44,160  237.5     364.7      429.5     192.0
+``clk``         func   SS      44,040  538.1     573.7      658.6     120.5
+``clk``         func   TT      44,040  379.2     409.9      465.7     86.5
+``clk``         func   FF      44,040  289.0     316.7      356.2     67.1
+``ring_clk``    func   SS      120     154.8     156.9      159.9     5.1
+``ring_clk``    func   TT      120     109.3     110.5      112.0     2.7
+``ring_clk``    func   FF      120     83.9      84.5       85.1      1.2
+``scan_clk``    shift  SS      44,160  388.2     612.9      710.1     322.0
+``scan_clk``    shift  TT      44,160  270.7     437.8      505.1     234.4
+``scan_clk``    shift  FF      44,160  204.6     338.3      388.2     183.5
 ==============  =====  ======  ======  ========  =========  ========  =========
 
 The sinks of ``clk`` at SS divide as follows.
@@ -67,9 +67,9 @@ The sinks of ``clk`` at SS divide as follows.
 =====================  ======  ========  =========  ========  =========
 Sinks                  Count   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 =====================  ======  ========  =========  ========  =========
-top registers          10,396  551.0     576.2      626.6     75.6
-lane registers         33,628  547.8     571.3      624.2     76.4
-SRAM clock pins        16      536.9     572.0      658.3     121.4
+top registers          10,396  552.8     577.9      627.8     75.0
+lane registers         33,628  548.9     572.4      626.7     77.8
+SRAM clock pins        16      538.1     573.2      658.6     120.5
 =====================  ======  ========  =========  ========  =========
 
 At every corner the earliest and latest sinks of ``clk`` are SRAM clock pins,
@@ -77,54 +77,24 @@ whose arrivals rest on the typical-only fakeram views and are estimates. The
 ring node's registers hang from copies of the ring clock mux, which the tree
 builder made, hence the short ``ring_clk`` insertion. In shift mode
 ``scan_clk`` drives both trees, and it reaches the ring node's registers
-about 260 ps before the core's at SS, hence the wide skew.
+about 240 ps before the core's at SS, hence the wide skew.
 
-3. Port timing
-==============
+The late revision (section 6) adds three sinks to ``clk`` and three to
+``ring_clk``. ``make clock-report-late`` on the same run's late top gave:
 
-The budgets below count from the clock arrival at one reference register of
-the top. It is the top's own register whose arrival lies nearest the mean
-arrival over the top's own registers at the corner, and the lanes' registers
-take no part in that mean. Sign-off of the top and the flat timing check of
-both levels pick the reference by this rule. The chip's clock tree must
-therefore deliver ``clk`` to the block pin with the insertion delay that the
-block's Liberty view states.
-
-=============================  =================  ==================
-Ports                          Input budget       Output budget
-=============================  =================  ==================
-``edge_*``                     722 ps             722 ps
-``node_*``, ``result_*``       500 ps             444 ps
-``ring_*``                     2.5 ns             2.5 ns
-every port in shift mode       5 ns               5 ns
-=============================  =================  ==================
-
-Every port other than the clocks is registered inside the block, except for
-the three pins in the table below. The reset pins also gate the ready and
-valid outputs behind their registers. ``result_ready`` keeps the north
-edge's 500 ps input budget against the reference register, with a minimum
-of 0. The reset pins have no port budget in the limits of the top. Each is
-bounded by a maximum delay from the pin that ignores clock latency, with an
-input delay of 0 from the clock edge at the pin, and its hold check is cut.
-The output delay of a gated output is taken from that bound, which leaves
-the block the remainder.
-
-================  ======================================================  ==========================================
-Pin               Internal path                                           Budget in functional mode
-================  ======================================================  ==========================================
-``result_ready``  result stall: enables of the normalizer's stages and    500 ps input delay from the reference
-                  their clock gates, ``free_valid``, and through
-                  ``norm_ready`` the merge engine's stall and the
-                  intake's direct take
-``rst_n``         gates of ``edge_ready``, ``node_ready`` and             1111 ps to the synchronizer, 389 ps to
-                  ``result_valid``, and the first stage of the core       ``edge_ready``, 667 ps to ``node_ready``
-                  reset synchronizer                                      and ``result_valid``
-``ring_rst_n``    gate of ``ring_out_valid`` and the first stage of the   5 ns to the synchronizer, 2.5 ns to
-                  ring reset synchronizer                                 ``ring_out_valid``
-================  ======================================================  ==========================================
-
-In shift mode both reset pins are bounded by 10 ns, and the 5 ns output
-delay leaves 5 ns to the gated outputs.
+==============  =====  ======  ======  ========  =========  ========  =========
+Clock           Mode   Corner  Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+==============  =====  ======  ======  ========  =========  ========  =========
+``clk``         func   SS      44,043  538.1     573.8      658.9     120.8
+``clk``         func   TT      44,043  379.2     409.9      465.9     86.7
+``clk``         func   FF      44,043  289.0     316.7      356.3     67.3
+``ring_clk``    func   SS      123     155.6     158.1      161.0     5.4
+``ring_clk``    func   TT      123     109.9     111.4      112.8     2.9
+``ring_clk``    func   FF      123     84.3      85.2       86.6      2.4
+``scan_clk``    shift  SS      44,166  388.1     612.9      710.4     322.3
+``scan_clk``    shift  TT      44,166  270.7     437.8      505.3     234.6
+``scan_clk``    shift  FF      44,166  204.7     338.3      388.3     183.7
+==============  =====  ======  ======  ========  =========  ========  =========
 
 4. Placement at the chip
 ========================
@@ -158,4 +128,5 @@ every port behaves as in the base, cycle for cycle.
 
 The six registers of the change join existing leaves of their own clocks and
 existing scan chains, so that the chains are one or two flops longer. The
-insertion delay and skew of section 2.1 hold for both revisions.
+mean insertion delay of ``clk`` moves by 0.1 ps at SS and its skew by
+0.3 ps (section 2.1, run R017).
