@@ -46,7 +46,8 @@ its early and late arrival under the 5% derates, and counts from the clock
 edge at the block pin, which the constraints drive with a BUFx4. The
 figures below come from ``make clock-report`` on the routed build of run
 R017 (commit 5228040, from a clean checkout), with the parasitics that
-sign-off extracted at each corner.
+sign-off extracted at each corner; the release run R018 (commit 9ac2711)
+measured the same figures.
 
 ==============  =====  ======  ======  ========  =========  ========  =========
 Clock           Mode   Corner  Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
