@@ -1,6 +1,7 @@
 {
   "top": "esu_lane",
   "files": [
+    "rtl/esu_clock_gate.sv",
     "rtl/esu_sram_256x64.sv",
     "rtl/esu_sram_256x128.sv",
     "rtl/esu_exp2_rom.sv",
@@ -26,7 +27,6 @@
   "bench": {
     "top": "esu_tb",
     "files": [
-      "rtl/esu_clock_gate.sv",
       "rtl/esu_sync.sv",
       "rtl/esu_clock_mux.sv",
       "rtl/esu_reset.sv",
@@ -52,7 +52,17 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=degrees",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets",
+      "+test=mismatch",
+      "+test=lanes",
+      "+test=scaling"
     ],
     "timescale": "1ns/1ps"
   },

@@ -53,6 +53,7 @@ module esu_lane #(
     .beat_node       (beat_node),
     .beat_mask       (beat_mask),
     .cfg_leaky_slope (cfg_leaky_slope),
+    .scan_enable     (scan_enable),
     .drain_valid     (drain_valid),
     .drain_ready     (drain_ready),
     .drain_edge      (drain_edge),
@@ -100,6 +101,7 @@ module esu_lane #(
   esu_lane_queue u_queue (
     .clk        (clk),
     .rst_n      (reset_n),
+    .scan_enable (scan_enable),
     .push       (queue_push),
     .push_edge  (drain_edge),
     .accept     (queue_accept),
@@ -193,8 +195,8 @@ module esu_lane #(
   // these ports. Until then the outputs are tied low.
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [4:0] scan_unused;
-  assign scan_unused = {scan_enable, scan_in};
+  logic [3:0] scan_unused;
+  assign scan_unused = scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign scan_out = 4'd0;

@@ -10,6 +10,7 @@ module esu_lane_input (
   input  logic [95:0]  beat_node,
   input  logic [3:0]   beat_mask,
   input  logic [15:0]  cfg_leaky_slope,
+  input  logic         scan_enable,
 
   output logic         drain_valid,
   input  logic         drain_ready,
@@ -226,7 +227,21 @@ module esu_lane_input (
     score_release_last <= ~follow_edge;
     score_newest_held  <= hold_new;
     score_first        <= port_mask[0] ? 2'd0 : port_mask[1] ? 2'd1 : port_mask[2] ? 2'd2 : 2'd3;
-    for (int slot = 0; slot < 4; slot++) begin
+  end
+
+  // A slot's score registers are read only while its edge is valid, so
+  // each slot's clock runs only in the cycle after its mask bit.
+  for (genvar slot = 0; slot < 4; slot++) begin : g_score
+    logic score_clk;
+
+    esu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (port_mask[slot]),
+      .scan_enable (scan_enable),
+      .gated_clk   (score_clk)
+    );
+
+    always_ff @(posedge score_clk) begin
       score_sum[slot]      <= slot_score[slot];
       score_features[slot] <= port_data[152*slot +: 128];
       score_entry[slot]    <= slot_entry[slot];
@@ -305,33 +320,52 @@ module esu_lane_input (
   end
 
   // ------------------------------------------------------------------------
-  // Staging queue
+  // Staging store
   // ------------------------------------------------------------------------
-  // The newest entry may be a held split edge, which stays until a later
-  // beat releases it. A beat that writes behind it always releases it. Each
-  // new edge is written straight from its slot into its entry, so the entry
-  // select comes from registers ahead of the data.
+  // The store is a ring: an edge stays in the entry it was written to until
+  // it drains, and head_hot selects the oldest entry for the drain. Only
+  // the entries written in a cycle are clocked. The newest entry may be a
+  // held split edge, which stays until a later beat releases it. A beat
+  // that writes behind it always releases it.
 
-  logic [STAGED-1:0] stage_edge    [DEPTH];
+  logic [STAGED-2:0] stage_body    [DEPTH];
+  logic [DEPTH-1:0]  stage_final;
   logic [4:0]        stage_count;
-  logic [DEPTH:0]    fill_hot;
+  logic [DEPTH-1:0]  head_hot;
+  logic [DEPTH-1:0]  tail_hot;
   logic              tail_held;
   logic              head_waits;
   logic              drain;
   logic [4:0]        stage_base;
   logic              skip;
-  logic [1:0]        removed;
   logic [2:0]        written_count;
   logic              slot_written  [4];
-  logic [DEPTH+3:0]  slot_target   [4];
+  logic [DEPTH-1:0]  slot_target   [4];
+  logic [DEPTH-1:0]  entry_load;
+  logic [DEPTH-1:0]  newest_hot;
+  logic [STAGED-1:0] head_entry;
+
+  function automatic logic [DEPTH-1:0] rotate_up(input logic [DEPTH-1:0] value, input logic [4:0] amount);
+    logic [2*DEPTH-1:0] doubled;
+    doubled = {value, value} << amount;
+    return doubled[2*DEPTH-1 -: DEPTH];
+  endfunction
 
   assign head_waits  = (stage_count == 5'd1) & tail_held & ~score_release;
   assign drain_valid = (stage_count != 5'd0) & ~head_waits;
   assign drain       = drain_valid & drain_ready;
   assign stage_base  = stage_count - 5'(drain);
 
+  // Drain selection
   always_comb begin
-    drain_edge = edge_format(stage_edge[0]);
+    head_entry = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head_entry = head_entry | ({STAGED{head_hot[entry]}} & {stage_final[entry], stage_body[entry]});
+    end
+  end
+
+  always_comb begin
+    drain_edge = edge_format(head_entry);
     if (score_release && stage_count == 5'd1) begin
       drain_edge[151] = score_release_last;
     end
@@ -343,26 +377,35 @@ module esu_lane_input (
   assign skip         = bypass_valid & bypass_take;
 
   // Entry select
-  // fill_hot is the fill as a one-hot register, so that an edge's entry is
-  // found by two short shifts instead of an add and a compare.
-  assign removed = 2'(drain) + 2'(skip);
-
+  // A slot's entry is the tail moved on by its rank among the written
+  // edges, and the bypass takes the first edge only when the store is
+  // empty.
   always_comb begin
+    entry_load = '0;
     for (int slot = 0; slot < 4; slot++) begin
       slot_written[slot] = score_valid[slot] & ~(skip & (score_rank[slot] == 2'd0));
-      slot_target[slot]  = ({3'b000, fill_hot} << score_rank[slot]) >> removed;
+      slot_target[slot]  = rotate_up(tail_hot, 5'(score_rank[slot]) - 5'(skip));
+      if (slot_written[slot]) begin
+        entry_load = entry_load | slot_target[slot];
+      end
     end
     written_count = score_count - 3'(skip);
   end
 
+  assign newest_hot = {tail_hot[0], tail_hot[DEPTH-1:1]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_count <= 5'd0;
-      fill_hot    <= (DEPTH+1)'(1);
+      head_hot    <= DEPTH'(1);
+      tail_hot    <= DEPTH'(1);
       tail_held   <= 1'b0;
     end else begin
       stage_count <= stage_base + 5'(written_count);
-      fill_hot    <= (DEPTH+1)'(({3'b000, fill_hot} << score_count) >> removed);
+      tail_hot    <= rotate_up(tail_hot, 5'(written_count));
+      if (drain) begin
+        head_hot <= rotate_up(head_hot, 5'd1);
+      end
       if (written_count != 3'd0) begin
         tail_held <= score_newest_held;
       end else if (score_release || stage_base == 5'd0) begin
@@ -371,18 +414,41 @@ module esu_lane_input (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (drain && entry + 1 < DEPTH) begin
-        stage_edge[entry] <= stage_edge[entry + 1];
-      end
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic              entry_clk;
+    logic [STAGED-2:0] entry_next;
+
+    esu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[entry]),
+      .scan_enable (scan_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_comb begin
+      entry_next = '0;
       for (int slot = 0; slot < 4; slot++) begin
         if (slot_written[slot] && slot_target[slot][entry]) begin
-          stage_edge[entry] <= scored[slot];
+          entry_next = entry_next | scored[slot][STAGED-2:0];
         end
       end
-      if (score_release && stage_base != 5'd0 && 5'(entry) == stage_base - 5'd1) begin
-        stage_edge[entry][STAGED-1] <= score_release_last;
+    end
+
+    always_ff @(posedge entry_clk) begin
+      stage_body[entry] <= entry_next;
+    end
+
+    // The final flag of the newest entry changes when a later beat
+    // releases its held split edge, so this bit keeps the free clock.
+    always_ff @(posedge clk) begin
+      if (entry_load[entry]) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          if (slot_written[slot] && slot_target[slot][entry]) begin
+            stage_final[entry] <= scored[slot][STAGED-1];
+          end
+        end
+      end else if (score_release && stage_base != 5'd0 && newest_hot[entry]) begin
+        stage_final[entry] <= score_release_last;
       end
     end
   end
@@ -429,8 +495,8 @@ module esu_lane_input (
                     32'(score_count) + 32'(stage_count), staging_model);
       assert (32'(stage_base) + 32'(written_count) <= DEPTH)
         else $error("esu_lane_input: staging overflow");
-      assert (fill_hot == (DEPTH+1)'(1) << stage_count)
-        else $error("esu_lane_input: fill_hot out of step");
+      assert ($onehot(head_hot) && tail_hot == rotate_up(head_hot, stage_count))
+        else $error("esu_lane_input: ring pointers out of step with the fill");
       assert (!(tail_held && stage_count != 5'd0 && written_count != 3'd0 && !score_release))
         else $error("esu_lane_input: edge written behind a held split edge");
       assert (!(score_release && stage_count == 5'd0))

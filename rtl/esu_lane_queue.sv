@@ -7,6 +7,7 @@ module esu_lane_queue #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_enable,
 
   input  logic         push,
   input  logic [151:0] push_edge,
@@ -161,15 +162,35 @@ module esu_lane_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < HOLD; slot++) begin
+  // Each holding register is clocked only in the cycles that load it.
+  for (genvar slot = 0; slot < HOLD; slot++) begin : g_hold
+    logic         hold_clk;
+    logic         hold_load;
+    logic [151:0] hold_next;
+
+    always_comb begin
+      hold_load = 1'b1;
+      hold_next = push_edge;
       if (hold_push && 3'(slot) == hold_kept) begin
-        hold_edge[slot] <= push_edge;
+        hold_next = push_edge;
       end else if (slot + 2 < HOLD && hold_removed == 3'd2) begin
-        hold_edge[slot] <= hold_edge[slot + 2];
+        hold_next = hold_edge[(slot + 2) % HOLD];
       end else if (slot + 1 < HOLD && hold_removed == 3'd1) begin
-        hold_edge[slot] <= hold_edge[slot + 1];
+        hold_next = hold_edge[(slot + 1) % HOLD];
+      end else begin
+        hold_load = 1'b0;
       end
+    end
+
+    esu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hold_load),
+      .scan_enable (scan_enable),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold_edge[slot] <= hold_next;
     end
   end
 
@@ -206,15 +227,35 @@ module esu_lane_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < READ_AHEAD; slot++) begin
+  // Each read-ahead register is clocked only in the cycles that load it.
+  for (genvar slot = 0; slot < READ_AHEAD; slot++) begin : g_ahead
+    logic         ahead_clk;
+    logic         ahead_load;
+    logic [151:0] ahead_next;
+
+    always_comb begin
+      ahead_load = 1'b1;
+      ahead_next = incoming_first;
       if (incoming_count != 2'd0 && 4'(slot) == ahead_kept) begin
-        ahead_edge[slot] <= incoming_first;
+        ahead_next = incoming_first;
       end else if (incoming_count == 2'd2 && 4'(slot) == ahead_kept + 4'd1) begin
-        ahead_edge[slot] <= incoming_second;
+        ahead_next = incoming_second;
       end else if (slot + 1 < READ_AHEAD && pop) begin
-        ahead_edge[slot] <= ahead_edge[slot + 1];
+        ahead_next = ahead_edge[(slot + 1) % READ_AHEAD];
+      end else begin
+        ahead_load = 1'b0;
       end
+    end
+
+    esu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ahead_load),
+      .scan_enable (scan_enable),
+      .gated_clk   (ahead_clk)
+    );
+
+    always_ff @(posedge ahead_clk) begin
+      ahead_edge[slot] <= ahead_next;
     end
   end
 
