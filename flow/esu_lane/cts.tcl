@@ -118,7 +118,24 @@ proc pin_center {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Leaf buffers are those that drive register clock pins.
+# A net is ungated when buffers alone lead from it back to the clock port.
+# A leaf behind a clock gate would stop an SRAM's clock whenever that gate
+# closes.
+proc ungated {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 1
+}
+
+# Leaf buffers are those that drive register clock pins from an ungated
+# net.
 proc clock_leaf_buffers {} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -126,6 +143,8 @@ proc clock_leaf_buffers {} {
     if {[$master isBlock] || ![string match BUF* [$master getName]]} continue
     set output [$inst findITerm Y]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || ![ungated $input]} continue
     foreach load [[$output getNet] getITerms] {
       if {[[$load getMTerm] getName] eq "CLK"} {
         lappend leaves $inst
@@ -141,7 +160,7 @@ proc clock_leaf_buffers {} {
 # be taken as the reference pin of the port budgets by the router's timer,
 # which counts it as a sink, while sign-off leaves macros out.
 set leaves [clock_leaf_buffers]
-if {![llength $leaves]} { error "cts: no clock leaf buffers found" }
+if {![llength $leaves]} { error "cts: no ungated clock leaf buffers found" }
 foreach sram $srams {
   set pin [$sram findITerm $sram_clock_pin]
   lassign [pin_center $pin] x y
@@ -155,6 +174,7 @@ foreach sram $srams {
     }
   }
   set feed [[$best findITerm A] getNet]
+  if {![ungated $feed]} { error "cts: [$sram getName] would hang behind a clock gate" }
   $pin connect $feed
   puts [format "cts: %s clocked from %s beside %s" [$sram getName] [$feed getName] [$best getName]]
 }
