@@ -10,7 +10,7 @@ set late_registers {
   {u_ring_node.settings_word[20]$_DFFE_PP_ u_ring_node.* {u_ring_node.settings_word[3]$_DFFE_PP_ u_ring_node.settings_req$_DFFE_PP_}}
   {u_ring_node.status_copy[23]$_DFFE_PP_   u_ring_node.* {u_ring_node.status_copy[22]$_DFFE_PP_ u_ring_node.status_ack$_DFFE_PP_}}
   {u_settings.captured_word[20]$_DFFE_PP_  u_settings.*  {u_settings.captured_word[3]$_DFFE_PP_ u_settings.word_fresh$_DFF_P_}}
-  {u_settings.cfg_keep_whole$_DFFE_PP_     u_settings.*  {u_settings.cfg_threshold[0]$_DFFE_PP_ u_settings.hold_assign$_DFFE_PP_}}
+  {u_settings.cfg_keep_whole$_DFFE_PP_     u_settings.*  {u_balancer.asg_split$_DFF_P_}}
   {u_settings.status_word[23]$_DFFE_PP_    u_settings.*  {u_settings.status_word[22]$_DFFE_PP_ u_settings.status_req$_DFFE_PP_}}
 }
 

@@ -231,10 +231,14 @@ proc nearest_register {flop pattern} {
     if {![string match BUF* [[$leaf getMaster] getName]] && ![string match *clock_mux* [$leaf getName]]} continue
     lassign [location_of $inst] other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
+    if {$distance >= $best_distance} continue
+    # A neighbour whose chain link crosses into another clock domain
+    # would leave the new flop on that crossing without the link's hold
+    # padding.
+    set link [next_link $inst]
+    if {$link eq "" || ![string match $pattern [[$link getInst] getName]]} continue
+    set best $inst
+    set best_distance $distance
   }
   if {$best eq ""} { error "eco: no register of [$flop getName]'s domain on a leaf" }
   return $best
