@@ -38,9 +38,13 @@ early-esu: synth-esu
 # Own checks on the RTL
 # ------------------------------------------------------------------------
 
+# The lanes' own ports are compared with release 1.0's, whose lanes saw the
+# same top, while the first-written RTL's top differs inside the lanes.
 ci-own: docs-check
 	bash scripts/trace_compare.sh
+	bash scripts/trace_compare.sh --lanes --commit 9ac2711 --build build/trace/release_1_0
 	bash tests/cases/trace_negative.sh
+	bash tests/cases/trace_lane_negative.sh
 	bash scripts/reset_x_check.sh
 	bash tests/cases/reset_x_negative.sh
 	bash tests/cases/assertions_negative.sh

@@ -7,8 +7,12 @@ set -euo pipefail
 usage() {
   echo "usage: scripts/trace_compare.sh [--seed N] [--edges N] [--commit REF]"
   echo "                                [--reference DIR] [--candidate DIR] [--build DIR]"
+  echo "                                [--lanes] [--lanes-valid]"
   echo "  The reference is the commit in doc/rtl_baseline.txt unless --commit or"
   echo "  --reference names another. The candidate is this checkout by default."
+  echo "  --lanes also compares every port of the four lane instances, cycle by"
+  echo "  cycle, after the top's ports. --lanes-valid does the same, but leaves"
+  echo "  out part_tag, part_split and part_data in cycles where part_valid is low."
 }
 
 fail() {
@@ -34,6 +38,8 @@ commit=
 reference=
 candidate=$root
 build=$root/build/trace
+lanes=no
+lane_fields=full
 while [ $# -gt 0 ]; do
   case $1 in
     --seed | --edges | --commit | --reference | --candidate | --build)
@@ -47,6 +53,15 @@ while [ $# -gt 0 ]; do
         --build) build=$(realpath -m -s "$2") ;;
       esac
       shift 2
+      ;;
+    --lanes)
+      lanes=yes
+      shift
+      ;;
+    --lanes-valid)
+      lanes=yes
+      lane_fields=valid
+      shift
       ;;
     -h | --help)
       usage
@@ -66,7 +81,10 @@ start=$(date +%s)
 sim_available || fail "the simulator is not installed"
 echo "simulator: $(sim_version)"
 bench_list=tests/trace/esu_trace.f
+lane_monitor=tests/trace/esu_lane_trace.sv
+lane_names="u_lane0 u_lane1 u_lane2 u_lane3"
 [ -f "$bench_list" ] || fail "missing $bench_list"
+[ -f "$lane_monitor" ] || fail "missing $lane_monitor"
 mkdir -p "$build"
 
 # Cell models
@@ -107,6 +125,7 @@ run_tree() {
   local folder=$build/$name
   local rtl_list=$tree/rtl/esu_files.f
   local entry
+  local plusargs=(+seed="$seed" +edges="$edges" +trace="$folder/trace.txt")
 
   [ -f "$rtl_list" ] || fail "missing $rtl_list"
   rm -rf "$folder"
@@ -114,7 +133,13 @@ run_tree() {
   {
     sed -E "/^[^-+#/]/s|^|$tree/|" "$rtl_list"
     cat "$bench_list"
+    if [ "$lanes" = yes ]; then
+      echo "$lane_monitor"
+    fi
   } > "$folder/files.f"
+  if [ "$lanes" = yes ]; then
+    plusargs+=(+lane_trace="$folder/lane")
+  fi
   while read -r entry; do
     case $entry in
       -* | +* | '') ;;
@@ -127,29 +152,74 @@ run_tree() {
     fail "$name build failed, log in ${folder#"$root"/}/build.log"
   fi
 
-  if ! "$folder/obj/esu_trace_tb" +seed="$seed" +edges="$edges" +trace="$folder/trace.txt" \
-      > "$folder/run.log" 2>&1; then
+  if ! "$folder/obj/esu_trace_tb" "${plusargs[@]}" > "$folder/run.log" 2>&1; then
     tail -n 20 "$folder/run.log" >&2
     fail "$name run failed, log in ${folder#"$root"/}/run.log"
   fi
   [ -s "$folder/trace.txt" ] || fail "$name trace is missing or empty"
   grep -E '^TRACE ' "$folder/run.log" | sed "s/^/$name: /"
+  if [ "$lanes" = yes ]; then
+    merge_lanes "$name" "$folder"
+  fi
+}
+
+# Lane traces
+# Each lane instance writes FOLDER/lane.INSTANCE. The four files are
+# interleaved a cycle at a time, so the first difference found is the
+# earliest one over all lanes.
+merge_lanes() {
+  local name=$1
+  local folder=$2
+  local lane
+  local lines
+  local files=()
+  local expected
+
+  for lane in $lane_names; do
+    [ -s "$folder/lane.$lane" ] || fail "$name trace of $lane is missing or empty"
+    files+=("$folder/lane.$lane")
+  done
+  for lane in "$folder"/lane.*; do
+    case " $lane_names " in
+      *" ${lane##*/lane.} "*) ;;
+      *) fail "$name wrote a trace for an unexpected lane instance ${lane##*/lane.}" ;;
+    esac
+  done
+
+  expected=$(wc -l < "${files[0]}")
+  for lane in "${files[@]}"; do
+    lines=$(wc -l < "$lane")
+    [ "$lines" -eq "$expected" ] || fail "$name lane traces differ in length ($lines and $expected lines)"
+  done
+  paste -d '\n' "${files[@]}" > "$folder/lanes.txt"
+  echo "$name: lane traces of ${#files[@]} instances, $expected lines each"
 }
 
 run_tree reference "$reference"
 run_tree candidate "$candidate"
 
 # Compare
-# Every line is "clk N port=value ..." or "ring N port=value ...", so the
-# first differing field names the port.
-if ! awk -v reference="$build/reference/trace.txt" -v candidate="$build/candidate/trace.txt" '
+# Every line is "clk N port=value ...", "ring N port=value ..." or
+# "u_laneK N port=value ...", so the first differing field names the port.
+compare_traces() {
+  local label=$1
+  awk -v label="$label" -v reference="$2" -v candidate="$3" '
   BEGIN {
     line = 0
+    tags = 0
     while (1) {
       more_reference = (getline a < reference) > 0
       more_candidate = (getline b < candidate) > 0
       if (!more_reference && !more_candidate) {
-        printf "traces match: %d lines\n", line
+        if (line == 0) {
+          printf "%s: both are empty\n", label
+          exit 1
+        }
+        summary = ""
+        for (k = 1; k <= tags; k++) {
+          summary = summary sprintf(", %s cycles %s to %s", tag[k], first[tag[k]], last[tag[k]])
+        }
+        printf "%s match: %d lines%s\n", label, line, summary
         exit 0
       }
       line++
@@ -163,6 +233,12 @@ if ! awk -v reference="$build/reference/trace.txt" -v candidate="$build/candidat
         printf "first difference at line %d: the candidate trace goes on at %s cycle %s\n", line, field[1], field[2]
         exit 1
       }
+      split(a, field, " ")
+      if (!(field[1] in first)) {
+        tag[++tags] = field[1]
+        first[field[1]] = field[2]
+      }
+      last[field[1]] = field[2]
       if (a == b) continue
       count_a = split(a, field_a, " ")
       count_b = split(b, field_b, " ")
@@ -180,8 +256,49 @@ if ! awk -v reference="$build/reference/trace.txt" -v candidate="$build/candidat
       }
       exit 1
     }
-  }'; then
-  fail "the candidate differs from the reference at the ports ($(( $(date +%s) - start )) s)"
+  }'
+}
+
+# Partial outputs while part_valid is low
+# The merge loads part_tag, part_split and part_data in every cycle in which
+# it is ready, and keeps them only when part_valid was high. Their values in
+# other cycles are written as a dash with --lanes-valid.
+blank_idle_partials() {
+  awk '{
+    idle = 0
+    for (i = 3; i <= NF; i++) {
+      if ($i == "part_valid=0") idle = 1
+    }
+    if (idle) {
+      for (i = 3; i <= NF; i++) {
+        if ($i ~ /^part_(tag|split|data)=/) sub(/=.*/, "=-", $i)
+      }
+    }
+    print
+  }' "$1" > "$2"
+}
+
+# Both comparisons run, so that one run shows a difference at the lanes
+# even where it also reaches the top's ports.
+differs=
+compare_traces "traces" "$build/reference/trace.txt" "$build/candidate/trace.txt" || differs="the ports"
+if [ "$lanes" = yes ]; then
+  lane_trace=lanes.txt
+  lane_label="lane traces"
+  if [ "$lane_fields" = valid ]; then
+    lane_trace=lanes_valid.txt
+    lane_label="lane traces with idle partials left out"
+    blank_idle_partials "$build/reference/lanes.txt" "$build/reference/$lane_trace" \
+      || fail "cannot write the reference lane trace without idle partials"
+    blank_idle_partials "$build/candidate/lanes.txt" "$build/candidate/$lane_trace" \
+      || fail "cannot write the candidate lane trace without idle partials"
+  fi
+  if ! compare_traces "$lane_label" "$build/reference/$lane_trace" "$build/candidate/$lane_trace"; then
+    differs="${differs:+$differs and }the lane ports"
+  fi
+fi
+if [ -n "$differs" ]; then
+  fail "the candidate differs from the reference at $differs ($(( $(date +%s) - start )) s)"
 fi
 
 # The comparison only counts on the whole workload
