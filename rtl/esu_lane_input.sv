@@ -231,8 +231,16 @@ module esu_lane_input (
 
   // A slot's score registers are read only while its edge is valid, so
   // each slot's clock runs only in the cycle after its mask bit.
+  // Each slot's registers are declared in its own block, because an array
+  // written from several processes is read as a memory by the RTL checks.
   for (genvar slot = 0; slot < 4; slot++) begin : g_score
-    logic score_clk;
+    logic         score_clk;
+    logic [17:0]  registered_sum;
+    logic [127:0] registered_features;
+    logic [5:0]   registered_entry;
+    logic         registered_split;
+    logic         registered_final;
+    logic [1:0]   registered_rank;
 
     esu_clock_gate u_gate (
       .clk         (clk),
@@ -242,13 +250,20 @@ module esu_lane_input (
     );
 
     always_ff @(posedge score_clk) begin
-      score_sum[slot]      <= slot_score[slot];
-      score_features[slot] <= port_data[152*slot +: 128];
-      score_entry[slot]    <= slot_entry[slot];
-      score_split[slot]    <= slot_split[slot];
-      score_final[slot]    <= slot_final[slot];
-      score_rank[slot]     <= rank[slot];
+      registered_sum      <= slot_score[slot];
+      registered_features <= port_data[152*slot +: 128];
+      registered_entry    <= slot_entry[slot];
+      registered_split    <= slot_split[slot];
+      registered_final    <= slot_final[slot];
+      registered_rank     <= rank[slot];
     end
+
+    assign score_sum[slot]      = registered_sum;
+    assign score_features[slot] = registered_features;
+    assign score_entry[slot]    = registered_entry;
+    assign score_split[slot]    = registered_split;
+    assign score_final[slot]    = registered_final;
+    assign score_rank[slot]     = registered_rank;
   end
 
   // ------------------------------------------------------------------------
@@ -329,7 +344,7 @@ module esu_lane_input (
   // that writes behind it always releases it.
 
   logic [STAGED-2:0] stage_body    [DEPTH];
-  logic [DEPTH-1:0]  stage_final;
+  logic              stage_final   [DEPTH];
   logic [4:0]        stage_count;
   logic [DEPTH-1:0]  head_hot;
   logic [DEPTH-1:0]  tail_hot;
@@ -417,6 +432,8 @@ module esu_lane_input (
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic              entry_clk;
     logic [STAGED-2:0] entry_next;
+    logic [STAGED-2:0] entry_body;
+    logic              entry_final;
 
     esu_clock_gate u_gate (
       .clk         (clk),
@@ -435,7 +452,7 @@ module esu_lane_input (
     end
 
     always_ff @(posedge entry_clk) begin
-      stage_body[entry] <= entry_next;
+      entry_body <= entry_next;
     end
 
     // The final flag of the newest entry changes when a later beat
@@ -444,13 +461,16 @@ module esu_lane_input (
       if (entry_load[entry]) begin
         for (int slot = 0; slot < 4; slot++) begin
           if (slot_written[slot] && slot_target[slot][entry]) begin
-            stage_final[entry] <= scored[slot][STAGED-1];
+            entry_final <= scored[slot][STAGED-1];
           end
         end
       end else if (score_release && stage_base != 5'd0 && newest_hot[entry]) begin
-        stage_final[entry] <= score_release_last;
+        entry_final <= score_release_last;
       end
     end
+
+    assign stage_body[entry]  = entry_body;
+    assign stage_final[entry] = entry_final;
   end
 
 `ifndef SYNTHESIS

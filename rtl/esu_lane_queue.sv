@@ -162,11 +162,14 @@ module esu_lane_queue #(
     end
   end
 
-  // Each holding register is clocked only in the cycles that load it.
+  // Each holding register is clocked only in the cycles that load it, and
+  // is declared in its own block, because an array written from several
+  // processes is read as a memory by the RTL checks.
   for (genvar slot = 0; slot < HOLD; slot++) begin : g_hold
     logic         hold_clk;
     logic         hold_load;
     logic [151:0] hold_next;
+    logic [151:0] slot_edge;
 
     always_comb begin
       hold_load = 1'b1;
@@ -190,8 +193,10 @@ module esu_lane_queue #(
     );
 
     always_ff @(posedge hold_clk) begin
-      hold_edge[slot] <= hold_next;
+      slot_edge <= hold_next;
     end
+
+    assign hold_edge[slot] = slot_edge;
   end
 
   // ------------------------------------------------------------------------
@@ -232,6 +237,7 @@ module esu_lane_queue #(
     logic         ahead_clk;
     logic         ahead_load;
     logic [151:0] ahead_next;
+    logic [151:0] slot_edge;
 
     always_comb begin
       ahead_load = 1'b1;
@@ -255,8 +261,10 @@ module esu_lane_queue #(
     );
 
     always_ff @(posedge ahead_clk) begin
-      ahead_edge[slot] <= ahead_next;
+      slot_edge <= ahead_next;
     end
+
+    assign ahead_edge[slot] = slot_edge;
   end
 
   assign head_valid = (ahead_count != 4'd0);
