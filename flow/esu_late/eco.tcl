@@ -432,6 +432,11 @@ set_dont_use $backend_dont_use_cells
 unset_dont_use $delay_cells
 set spef $late_dir/eco.spef
 
+# The patch's paths are padded for hold up to the base's own worst hold at
+# most. A margin above it padded every base path below it, over 1,000 cells
+# on a base whose fast corner ended at 6.9 ps.
+set hold_margin_late ""
+
 for {set round 1} {$round <= 3} {incr round} {
   extract_parasitics -ext_model_file $extraction_rules
   write_spef $spef
@@ -446,7 +451,12 @@ for {set round 1} {$round <= 3} {incr round} {
     set hold  [worst_slack -corner $corner -min]
     puts [format "eco round %d %s: setup %.1f ps, hold %.1f ps" $round $corner $setup $hold]
     if {$setup < 0 || $hold < 0} { set clean 0 }
+    if {$round == 1} {
+      if {$hold_margin_late eq ""} { set hold_margin_late [dict get $eco_hold_margin func] }
+      set hold_margin_late [expr {max(0.0, min($hold_margin_late, $hold))}]
+    }
   }
+  if {$round == 1} { puts [format "eco: hold margin %.1f ps" $hold_margin_late] }
   unset_case_analysis [get_ports $scan_enable_port]
   with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
   set limit_misses [regexp -all {VIOLATED} $limits]
@@ -465,7 +475,7 @@ for {set round 1} {$round <= 3} {incr round} {
   read_tree_constraints $func_sdc
   set_max_transition $default_max_slew [current_design]
   repair_timing -setup -max_utilization 70
-  repair_timing -hold -hold_margin [dict get $eco_hold_margin func] -setup_margin $eco_hold_setup_margin {*}[missed_hold_options] -max_utilization 70
+  repair_timing -hold -hold_margin $hold_margin_late -setup_margin $eco_hold_setup_margin {*}[missed_hold_options] -max_utilization 70
 
   set held {}
   foreach inst [$block getInsts] {
