@@ -45,6 +45,7 @@ ci-own: docs-check
 	bash scripts/trace_compare.sh --lanes --commit 9ac2711 --build build/trace/release_1_0
 	bash tests/cases/trace_negative.sh
 	bash tests/cases/trace_lane_negative.sh
+	bash tests/cases/power_breakdown_negative.sh
 	bash scripts/reset_x_check.sh
 	bash tests/cases/reset_x_negative.sh
 	bash tests/cases/assertions_negative.sh
