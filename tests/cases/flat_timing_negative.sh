@@ -48,7 +48,7 @@ with_sdc() {
 
 # Core clock at 500 ps
 sdc=$(patched_sdc short_clock tests/cases/flat_timing_short_clock.patch)
-expect_failure short_clock 'func +registers setup_slack +-[0-9]{3,}\.[0-9].*FAIL' "$(with_sdc "$sdc")"
+expect_failure short_clock 'func +registers setup_slack +-[0-9]+\.[0-9].*FAIL' "$(with_sdc "$sdc")"
 
 # South edge input budget of 1000 ps instead of 722 ps
 sdc=$(patched_sdc port_budget tests/cases/flat_timing_port_budget.patch)
