@@ -45,22 +45,23 @@ clock pins of all 16 SRAMs. The arrival at each sink is taken midway between
 its early and late arrival under the 5% derates, and counts from the clock
 edge at the block pin, which the constraints drive with a BUFx4. The
 figures below come from ``make clock-report`` on the routed build of run
-R017 (commit 5228040, from a clean checkout), with the parasitics that
-sign-off extracted at each corner; the release run R018 (commit 9ac2711)
-measured the same figures.
+R021 (commit bf2e27d, from a clean checkout), with the parasitics that
+sign-off extracted at each corner. The clock-gated lanes have a shorter
+tree than release 1.0's, and the top's mean insertion at SS fell from
+573.7 ps to 562.4 ps (run R018).
 
 ==============  =====  ======  ======  ========  =========  ========  =========
 Clock           Mode   Corner  Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ==============  =====  ======  ======  ========  =========  ========  =========
-``clk``         func   SS      44,040  538.1     573.7      658.6     120.5
-``clk``         func   TT      44,040  379.2     409.9      465.7     86.5
-``clk``         func   FF      44,040  289.0     316.7      356.2     67.1
-``ring_clk``    func   SS      120     154.8     156.9      159.9     5.1
-``ring_clk``    func   TT      120     109.3     110.5      112.0     2.7
-``ring_clk``    func   FF      120     83.9      84.5       85.1      1.2
-``scan_clk``    shift  SS      44,160  388.2     612.9      710.1     322.0
-``scan_clk``    shift  TT      44,160  270.7     437.8      505.1     234.4
-``scan_clk``    shift  FF      44,160  204.6     338.3      388.2     183.5
+``clk``         func   SS      44,116  528.6     562.4      663.9     135.3
+``clk``         func   TT      44,116  380.0     403.9      471.5     91.6
+``clk``         func   FF      44,116  292.9     314.9      362.9     70.1
+``ring_clk``    func   SS      120     108.8     110.0      111.5     2.7
+``ring_clk``    func   TT      120     76.7      77.7       78.7      2.0
+``ring_clk``    func   FF      120     59.5      60.4       61.2      1.6
+``scan_clk``    shift  SS      44,236  537.5     595.1      696.8     159.3
+``scan_clk``    shift  TT      44,236  363.3     426.8      494.7     131.4
+``scan_clk``    shift  FF      44,236  266.8     332.6      380.8     113.9
 ==============  =====  ======  ======  ========  =========  ========  =========
 
 The sinks of ``clk`` at SS divide as follows.
@@ -68,17 +69,18 @@ The sinks of ``clk`` at SS divide as follows.
 =====================  ======  ========  =========  ========  =========
 Sinks                  Count   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 =====================  ======  ========  =========  ========  =========
-top registers          10,396  552.8     577.9      627.8     75.0
-lane registers         33,628  548.9     572.4      626.7     77.8
-SRAM clock pins        16      538.1     573.2      658.6     120.5
+top registers          10,396  567.4     579.1      621.3     53.9
+lane registers         33,704  529.4     557.3      614.9     85.5
+SRAM clock pins        16      528.6     567.7      663.9     135.3
 =====================  ======  ========  =========  ========  =========
 
-At every corner the earliest and latest sinks of ``clk`` are SRAM clock pins,
-whose arrivals rest on the typical-only fakeram views and are estimates. The
-ring node's registers hang from copies of the ring clock mux, which the tree
+At every corner the latest sink of ``clk`` is an SRAM clock pin, whose
+arrival rests on the typical-only fakeram views and is an estimate. Each
+lane's SRAM clock pins hang on leaves that no clock gate stops. The ring
+node's registers hang from copies of the ring clock mux, which the tree
 builder made, hence the short ``ring_clk`` insertion. In shift mode
 ``scan_clk`` drives both trees, and it reaches the ring node's registers
-about 240 ps before the core's at SS, hence the wide skew.
+well before the core's at SS, hence the wide skew.
 
 The late revision (section 6) adds three sinks to ``clk`` and three to
 ``ring_clk``. ``make clock-report-late`` on the same run's late top gave:
@@ -86,15 +88,15 @@ The late revision (section 6) adds three sinks to ``clk`` and three to
 ==============  =====  ======  ======  ========  =========  ========  =========
 Clock           Mode   Corner  Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ==============  =====  ======  ======  ========  =========  ========  =========
-``clk``         func   SS      44,043  538.1     573.8      658.9     120.8
-``clk``         func   TT      44,043  379.2     409.9      465.9     86.7
-``clk``         func   FF      44,043  289.0     316.7      356.3     67.3
-``ring_clk``    func   SS      123     155.6     158.1      161.0     5.4
-``ring_clk``    func   TT      123     109.9     111.4      112.8     2.9
-``ring_clk``    func   FF      123     84.3      85.2       86.6      2.4
-``scan_clk``    shift  SS      44,166  388.1     612.9      710.4     322.3
-``scan_clk``    shift  TT      44,166  270.7     437.8      505.3     234.6
-``scan_clk``    shift  FF      44,166  204.7     338.3      388.3     183.7
+``clk``         func   SS      44,119  528.6     562.5      664.1     135.4
+``clk``         func   TT      44,119  380.0     403.9      471.6     91.6
+``clk``         func   FF      44,119  292.9     314.9      363.0     70.1
+``ring_clk``    func   SS      123     107.9     109.3      110.8     2.9
+``ring_clk``    func   TT      123     76.2      77.4       78.5      2.2
+``ring_clk``    func   FF      123     59.2      60.2       61.2      2.0
+``scan_clk``    shift  SS      44,242  538.8     595.2      696.9     158.1
+``scan_clk``    shift  TT      44,242  364.0     426.8      494.7     130.7
+``scan_clk``    shift  FF      44,242  267.3     332.6      380.8     113.5
 ==============  =====  ======  ======  ========  =========  ========  =========
 
 4. Placement at the chip
@@ -130,4 +132,4 @@ every port behaves as in the base, cycle for cycle.
 The six registers of the change join existing leaves of their own clocks and
 existing scan chains, so that the chains are one or two flops longer. The
 mean insertion delay of ``clk`` moves by 0.1 ps at SS and its skew by
-0.3 ps (section 2.1, run R017).
+0.1 ps (section 2.1, run R021).
