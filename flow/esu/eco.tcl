@@ -29,6 +29,9 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   read_spef $spef
   read_tree_constraints $sdc
+  if {$mode eq "shift"} {
+    puts "eco shift round $round: [derate_ring_clock_branch $ring_shift_early_derate] ring clock branch cells counted early"
+  }
   # Sign-off holds every pin to the libraries' default slew limit of 320 ps
   # and reads slews about 1.4 times as long as the router on the same
   # wires, so the router aims at 220 ps.
@@ -66,6 +69,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   read_tree_constraints $sdc
+  if {$mode eq "shift"} { derate_ring_clock_branch $ring_shift_early_derate }
   set_max_transition $default_max_slew [current_design]
   repair_timing -hold -hold_margin [dict get $eco_hold_margin $mode] -setup_margin $eco_hold_setup_margin {*}[missed_hold_options] -max_utilization 70
   if {$mode eq "func"} { repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 70 }

@@ -113,6 +113,19 @@ set hold_setup_margin     40
 set eco_hold_setup_margin 10
 set eco_hold_margin     [dict create func 15 shift 5]
 
+# In shift, scan_clk reaches the ring registers through the ring clock mux
+# and the buffers ahead of it, about 100 ps before the core registers' tree
+# ends, so the ring registers' paths into the core and out of the ring
+# ports rest on their own delay for hold. Sign-off's extraction reads these
+# paths 12 to 15 ps shorter than the router's (R021: ring_out_flit[36] at
+# +10.3 ps on the router's wires and -1.7 ps in flat timing, the chain link
+# into u_merge.g_intake[0].data[27] at +15.8 and +0.8 ps, fast corner). The
+# shift repair on extracted wires therefore counts that clock branch early
+# at this derate in place of the constraints' 0.95, about 23 ps on its
+# 235 ps, which pads those paths alone. Sign-off reads the constraints as
+# they stand.
+set ring_shift_early_derate 0.85
+
 # Setup on the south inputs ends within a ps of zero, and sign-off's own
 # extraction reads it a little differently, so the functional repair on
 # extracted wires aims 5 ps past zero.
@@ -209,6 +222,39 @@ proc read_tree_constraints {path} {
   set ::clock_tree_built 1
   if {[read_checked_sdc $path]} { error "$path names objects that do not exist" }
   set_propagated_clock [all_clocks]
+}
+
+# The clock branch that only the ring registers see: the ring clock mux
+# and its copies, and every cell ahead of them that the core clock mux
+# does not share, with the nets that these cells drive
+proc ring_clock_branch {} {
+  set fanin {}
+  foreach pattern {*ring_clock_mux* *core_clock_mux*} {
+    set pins {}
+    foreach inst [get_cells -hier $pattern] {
+      foreach pin [get_pins -of_objects $inst -filter "direction == input"] { lappend pins $pin }
+    }
+    if {![llength $pins]} { error "no cell matches $pattern" }
+    dict set fanin $pattern [get_fanin -to $pins -flat -only_cells]
+  }
+  set shared [lmap cell [dict get $fanin *core_clock_mux*] { get_full_name $cell }]
+  set cells {}
+  set nets {}
+  foreach cell [dict get $fanin *ring_clock_mux*] {
+    if {[get_full_name $cell] in $shared} continue
+    lappend cells $cell
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      lappend nets [get_nets -of_objects $pin]
+    }
+  }
+  return [list $cells $nets]
+}
+
+proc derate_ring_clock_branch {derate} {
+  lassign [ring_clock_branch] cells nets
+  set_timing_derate -early -clock -cell_delay $derate $cells
+  set_timing_derate -early -clock -net_delay $derate $nets
+  return [llength $cells]
 }
 
 proc to_dbu {microns} {
