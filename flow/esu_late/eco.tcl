@@ -437,7 +437,13 @@ set spef $late_dir/eco.spef
 # on a base whose fast corner ended at 6.9 ps.
 set hold_margin_late ""
 
-for {set round 1} {$round <= 3} {incr round} {
+# The patch's path into cfg_keep_whole ends within a few ps of zero at the
+# slow corner, and flat timing read it 14 ps below the router's own
+# extraction (-6.3 against +8.1 ps on a rebuilt base), so its repair aims
+# this far past zero, and a fourth round checks the third one's repair.
+set setup_margin_late 15
+
+for {set round 1} {$round <= 4} {incr round} {
   extract_parasitics -ext_model_file $extraction_rules
   write_spef $spef
   global_route -start_incremental
@@ -450,7 +456,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set setup [worst_slack -corner $corner -max]
     set hold  [worst_slack -corner $corner -min]
     puts [format "eco round %d %s: setup %.1f ps, hold %.1f ps" $round $corner $setup $hold]
-    if {$setup < 0 || $hold < 0} { set clean 0 }
+    if {$hold < 0 || ($corner eq "slow" && $setup < $setup_margin_late) || $setup < 0} { set clean 0 }
     if {$round == 1} {
       if {$hold_margin_late eq ""} { set hold_margin_late [dict get $eco_hold_margin func] }
       set hold_margin_late [expr {max(0.0, min($hold_margin_late, $hold))}]
@@ -474,7 +480,7 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   read_tree_constraints $func_sdc
   set_max_transition $default_max_slew [current_design]
-  repair_timing -setup -max_utilization 70
+  repair_timing -setup -setup_margin $setup_margin_late -max_utilization 70
   repair_timing -hold -hold_margin $hold_margin_late -setup_margin $eco_hold_setup_margin {*}[missed_hold_options] -max_utilization 70
 
   set held {}
