@@ -45,7 +45,7 @@ clock pins of all 16 SRAMs. The arrival at each sink is taken midway between
 its early and late arrival under the 5% derates, and counts from the clock
 edge at the block pin, which the constraints drive with a BUFx4. The
 figures below come from ``make clock-report`` on the routed build of run
-R021 (commit bf2e27d, from a clean checkout), with the parasitics that
+R022 (commit b7ffa2c, from a clean checkout), with the parasitics that
 sign-off extracted at each corner. The clock-gated lanes have a shorter
 tree than release 1.0's, and the top's mean insertion at SS fell from
 573.7 ps to 562.4 ps (run R018).
@@ -56,11 +56,11 @@ Clock           Mode   Corner  Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ``clk``         func   SS      44,116  528.6     562.4      663.9     135.3
 ``clk``         func   TT      44,116  380.0     403.9      471.5     91.6
 ``clk``         func   FF      44,116  292.9     314.9      362.9     70.1
-``ring_clk``    func   SS      120     108.8     110.0      111.5     2.7
-``ring_clk``    func   TT      120     76.7      77.7       78.7      2.0
-``ring_clk``    func   FF      120     59.5      60.4       61.2      1.6
+``ring_clk``    func   SS      120     108.5     109.9      111.3     2.8
+``ring_clk``    func   TT      120     76.6      77.6       78.6      2.0
+``ring_clk``    func   FF      120     59.4      60.3       61.1      1.6
 ``scan_clk``    shift  SS      44,236  537.5     595.1      696.8     159.3
-``scan_clk``    shift  TT      44,236  363.3     426.8      494.7     131.4
+``scan_clk``    shift  TT      44,236  363.3     426.8      494.7     131.3
 ``scan_clk``    shift  FF      44,236  266.8     332.6      380.8     113.9
 ==============  =====  ======  ======  ========  =========  ========  =========
 
@@ -132,4 +132,4 @@ every port behaves as in the base, cycle for cycle.
 The six registers of the change join existing leaves of their own clocks and
 existing scan chains, so that the chains are one or two flops longer. The
 mean insertion delay of ``clk`` moves by 0.1 ps at SS and its skew by
-0.1 ps (section 2.1, run R021).
+0.1 ps (section 2.1, run R022).

@@ -1,19 +1,19 @@
 name,figure,value
 esu,bench_edges_per_cycle,3.9982
 esu,bench_unsplit_latency_cycles,19
-esu,cell_area_um2,9867.03
+esu,cell_area_um2,9868.87
 esu,core_area_um2,171954
 esu,die_area_um2,175777
 esu,excepted_endpoints,398
 esu,exceptions,17
-esu,hold_slack_ns,0.000146
+esu,hold_slack_ns,0.005257
 esu,max_delays_ns,16.111
 esu,period_ns,1.111
-esu,power_mw,207.877
-esu,setup_slack_ns,0.009365
+esu,power_mw,207.878
+esu,setup_slack_ns,0.01594
 esu,synth_cells,46175
 esu,timed_endpoints,49374
-esu,wire_length_um,1.17912e+06
+esu,wire_length_um,1.17916e+06
 esu_lane,bench_edges_per_cycle,3.9982
 esu_lane,bench_unsplit_latency_cycles,19
 esu_lane,cell_area_um2,7759.21
@@ -30,17 +30,17 @@ esu_lane,timed_endpoints,35036
 esu_lane,wire_length_um,345498
 esu_late,bench_edges_per_cycle,3.9982
 esu_late,bench_unsplit_latency_cycles,19
-esu_late,cell_area_um2,9876.93
+esu_late,cell_area_um2,9878.99
 esu_late,core_area_um2,171954
 esu_late,die_area_um2,175777
-esu_late,eco_cells,94
+esu_late,eco_cells,98
 esu_late,excepted_endpoints,403
 esu_late,exceptions,17
-esu_late,hold_slack_ns,0.00219
+esu_late,hold_slack_ns,0.005856
 esu_late,max_delays_ns,16.111
 esu_late,period_ns,1.111
-esu_late,power_mw,207.896
-esu_late,setup_slack_ns,0.013748
+esu_late,power_mw,207.898
+esu_late,setup_slack_ns,0.011617
 esu_late,synth_cells,45819
 esu_late,timed_endpoints,49398
 esu_late,wire_length_um,1.18305e+06
