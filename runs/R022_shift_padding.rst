@@ -163,6 +163,39 @@ with the same patch. It added 96 cells, moved 2 and removed 4; sign-off's
 goal counts 98 of 300. Sign-off's frozen and equiv checks passed, and so
 did the own equivalence check (EQUIVALENT) and frozen comparison.
 
+The stage's first timing reading, -573.7 ps at SS before any repair, was
+read again from this run's log and from a copy of the stage with path
+reports added at each round, run on this run's base database; the copy wrote
+the same DEF as this run. Excerpts are in ``tools/logs/eco_first_reading.txt``.
+The reading is taken after the patch is placed, routed and extracted, so
+its cells are timed on their own wires; the cause lies in the patch's cells
+and in the base logic that they tap:
+
+- The -573.7 ps path runs into ``u_balancer.tags_free[5]`` through patch
+  cells at the smallest drives of the patch's synthesis: an OA331x1 drives
+  32.9 fF at 528 ps slew. The first round counts 72 slew and capacitance
+  misses, and the slew repair's buffers and sizes bring the worst end to
+  -268.4 ps.
+- That end is ``u_settings.cfg_keep_whole``. Its path from
+  ``u_settings.cfg_threshold[n]`` runs through the two hold cells that the
+  base's hold repair put behind each of these registers (two HB4xp67 cells,
+  250 to 290 ps at SS), then through the base's compare logic into the
+  patch, whose OA22x2 drives 50.3 fF at 417 ps slew before the slew repair.
+- The setup repair of rounds 1 and 2 set this end apart as one that lies
+  far behind all the others and sized cells on the other ends only, so that
+  round 2 read -267.8 ps and round 3 -236.3 ps. In round 3, with two ends
+  left, the repair took it up and changed the first hold cell behind
+  ``cfg_threshold[1]`` and ``cfg_threshold[3]`` from HB4xp67 to HB1xp67,
+  which gave +14.95 ps in its own reading and +14.8 ps in round 4 after the
+  wires were routed and extracted again.
+
+None of this is a fault of the stage that changes its routed result: the
+rounds are there to repair on routed wires until every end is clean, the
+fourth round and sign-off agree (+14.8 ps and +11.6 ps at SS), and the
+hold of the resized cells' paths is met in sign-off (+7.7 ps func hold at
+FF). The stage was left as it is. The repair needs three rounds where
+one could do, and the patch's cells start at the smallest drives.
+
 Own checks
 ----------
 
