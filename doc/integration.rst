@@ -45,8 +45,8 @@ clock pins of all 16 SRAMs. The arrival at each sink is taken midway between
 its early and late arrival under the 5% derates, and counts from the clock
 edge at the block pin, which the constraints drive with a BUFx4. The
 figures below come from ``make clock-report`` on the routed build of run
-R022 (commit b7ffa2c, from a clean checkout), with the parasitics that
-sign-off extracted at each corner. The clock-gated lanes have a shorter
+R023 (commit ded3bde, release 1.1, from a clean checkout; the same as run
+R022's), with the parasitics that sign-off extracted at each corner. The clock-gated lanes have a shorter
 tree than release 1.0's, and the top's mean insertion at SS fell from
 573.7 ps to 562.4 ps (run R018).
 
@@ -132,4 +132,4 @@ every port behaves as in the base, cycle for cycle.
 The six registers of the change join existing leaves of their own clocks and
 existing scan chains, so that the chains are one or two flops longer. The
 mean insertion delay of ``clk`` moves by 0.1 ps at SS and its skew by
-0.1 ps (section 2.1, run R022).
+0.1 ps (section 2.1, run R023).

@@ -14,6 +14,9 @@ routed database) to GDS, ran the whole sign-off of ``esu_lane``, ``esu`` and
 ``esu_late`` one after the other, and then ``make own-checks``. The make
 ended with status 0: every sign-off level and every own check ran, and
 none failed outside the pending list.
+The run times per level below are those between the report files' writes;
+an earlier version of this record gave 37, 68 and 70 minutes, which those
+times do not bear out.
 
 The run differs from R021 (``R021_clock_gating.rst``) in two flow changes
 and in nothing else: the lane's RTL, bench, constraints and flow are those
@@ -46,7 +49,7 @@ Verdict                esu_lane            esu                 esu_late
 Sign-off               SIGNOFF OPEN        SIGNOFF OPEN        SIGNOFF OPEN
 Checks passed          27                  27                  28
 Open                   goals               goals, levels       goals, levels
-Run time (minutes)     about 37            about 68            about 70
+Run time (minutes)     about 28            about 82            about 88
 =====================  ==================  ==================  ==================
 
 Every open item is a pending row of ``signoff/pending``. The die-area goals

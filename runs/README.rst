@@ -54,6 +54,9 @@ R021   late    bf2e27d     sign-off     +13.7     0          +2.2         0     
 R022   lane    b7ffa2c     sign-off     +4.7      0          +4.5         0         0      52,994
 R022   top     b7ffa2c     sign-off     +15.9     0          +5.3         0         0      69,868
 R022   late    b7ffa2c     sign-off     +11.6     0          +5.9         0         0      69,960
+R023   lane    ded3bde     release      +4.7      0          +4.5         0         0      52,994
+R023   top     ded3bde     release      +15.9     0          +5.3         0         0      69,868
+R023   late    ded3bde     release      +11.6     0          +5.9         0         0      69,960
 =====  ======  ==========  ===========  ========  =========  ===========  ========  =====  ==============
 
 2. Records
@@ -68,8 +71,9 @@ something: ``R001_first_synthesis.rst``, ``R004_top_placement.rst``,
 ``R017_clean_signoff.rst``, ``R018_release.rst`` (release 1.0, commit
 9ac2711), ``R019_power_before.rst`` (release 1.0's power by group, unit and
 register bank), ``R020_first_gated_run.rst``, ``R021_clock_gating.rst``
-(the clock-gated lane) and ``R022_shift_padding.rst`` (the same with the
-ring's shift padding and the late patch's setup margin).
+(the clock-gated lane), ``R022_shift_padding.rst`` (the same with the
+ring's shift padding and the late patch's setup margin) and
+``R023_release.rst`` (release 1.1, commit ded3bde).
 R016 is described in R014 and R015: sign-off's timing group on the top of
 commit 2bf12a2, and its logic group (equiv, structure, crossings, frozen) on
 the late top of commit 140d069. R015's figures are the layout's own timing.
@@ -79,11 +83,12 @@ deck's marker count outside the rules that stock blocks also break, "met"
 stands for a slack check that passed in a run that was stopped before its
 report, and the cell count is that of the final netlist, taps and repair
 buffers included. R019 measured power only. Short excerpts of the
-sign-off reports of run R022, with the worst setup and hold path per mode and corner, are in
+sign-off reports of run R023 (release 1.1), with the worst setup and hold path per mode and corner, are in
 ``esu_lane_signoff_excerpt.txt``, ``esu_signoff_excerpt.txt`` and
 ``esu_late_signoff_excerpt.txt`` (written by ``scripts/signoff_excerpt.py``),
 and of the trace comparisons in ``base_trace_excerpt.txt`` (the base RTL
 against the RTL of commit 3624224) and ``late_trace_excerpt.txt`` (the late
 RTL with ``keep_whole`` at 0 against the base RTL). ``signoff.csv`` holds
-the figures that R022 recorded for the three levels. Release 1.0's record
+the figures that R022 recorded for the three levels, which R023's
+release run compared its own with. Release 1.0's record
 (R017, equal to R018's figures) stands in ``signoff.csv`` at commit 9ac2711.
