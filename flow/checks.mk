@@ -1,5 +1,5 @@
 # ==========================================================================
-# checks.mk  scan shift, flat timing, clocks and layout measures
+# checks.mk  scan shift, flat timing, clocks, layout measures, pins
 # ==========================================================================
 
 CHECKS_DIR     := build/checks
@@ -173,14 +173,41 @@ feed-points-bad:
 	tests/cases/feed_points_negative.sh
 
 # ------------------------------------------------------------------------
+# Pins and die against release 1.1
+# ------------------------------------------------------------------------
+
+# The 1.0 GHz top replaces release 1.1 in the same chip floorplan, so its
+# die area and every pin's layer, side, order, place and shape must stay
+# those of the list written from release 1.1's routed base top.
+PIN_LIST  := flow/esu/pins_release_1_1.txt
+PIN_CHECK := python3 scripts/pin_list.py --check $(PIN_LIST)
+
+pin-check:
+	@status=0; \
+	for top in esu esu_late; do \
+	  $(PIN_CHECK) --def build/$$top/6_final.def || status=1; \
+	done; \
+	exit $$status
+
+# The pins take their last places in the first global placement, so CI
+# holds the placed top to the same list.
+pin-check-placed: $(ESU_DIR)/3_place.odb
+	$(PIN_CHECK) --def $(ESU_DIR)/3_place.def
+
+pin-check-bad:
+	tests/cases/pin_list_negative.sh build/esu/6_final.def
+
+# ------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------
 
 OWN_CHECKS := scan-check-lane scan-check-esu flat-timing clock-report measures-lane measures-esu \
-              feed-check-esu scan-check-bad flat-timing-bad clock-report-bad measures-bad feed-points-bad
+              feed-check-esu pin-check scan-check-bad flat-timing-bad clock-report-bad measures-bad \
+              feed-points-bad pin-check-bad
 
 .PHONY: scan-check-lane scan-check-esu scan-check-bad flat-timing flat-timing-bad \
-        clock-report clock-report-bad measures-lane measures-esu measures-bad feed-points-bad own-checks
+        clock-report clock-report-bad measures-lane measures-esu measures-bad feed-points-bad \
+        pin-check pin-check-placed pin-check-bad own-checks
 
 # Every check runs, so that one run shows every miss.
 own-checks:

@@ -49,6 +49,7 @@ ci-own: docs-check
 	bash scripts/reset_x_check.sh
 	bash tests/cases/reset_x_negative.sh
 	bash tests/cases/assertions_negative.sh
+	bash tests/cases/pin_list_negative.sh
 	bash tests/model_check.sh
 
 # ------------------------------------------------------------------------
