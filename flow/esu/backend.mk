@@ -117,15 +117,68 @@ $(ESU_DIR)/views/esu.lef: $(ESU_DIR)/views/esu_slow.lib
 
 ESU_VIEWS := $(ESU_DIR)/views/esu.lef $(addprefix $(ESU_DIR)/views/esu_,slow.lib typical.lib fast.lib)
 
-$(ESU_HANDOFF)/esu.gds: $(ESU_DIR)/6_final.gds $(ESU_DIR)/6_final.shift.figures $(ESU_VIEWS)
-	mkdir -p $(ESU_HANDOFF)
-	cp $(ESU_VIEWS) $(ESU_HANDOFF)/
-	cp $(ESU_DIR)/6_final.v $(ESU_HANDOFF)/esu.v
-	cp $(ESU_DIR)/6_final.def $(ESU_HANDOFF)/esu.def
-	cp $(ESU_DIR)/6_final.func.spef $(ESU_HANDOFF)/esu.func.spef
-	cp $(ESU_DIR)/6_final.shift.spef $(ESU_HANDOFF)/esu.shift.spef
-	cp $(ESU_FUNC_SDC) $(ESU_SHIFT_SDC) $(ESU_HANDOFF)/
-	cp $(ESU_DIR)/6_final.gds $@
+# Every file of the hand-off is listed as "hand-off path=source". The
+# manifest script checks each source for its kind before anything is copied,
+# then writes the folder anew with MANIFEST.tsv.
+HANDOFF_DIR     := build/handoff
+HANDOFF_LIST    := build/handoff.list
+HANDOFF_RUN     ?= unrecorded
+HANDOFF_SIGNOFF := build/signoff
+HANDOFF_TRACE   := build/trace/handoff
+HANDOFF_REPORTS := setup hold min_period min_pulse_width max_skew max_slew max_capacitance max_fanout
+
+ESU_FINAL_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach check,setup hold,6_final.$(mode).$(corner).$(check).rpt))) \
+                     6_final.skew.rpt 6_final.limits.rpt
+
+# $(call handoff_router,build folder,hand-off folder,report names)
+handoff_router = $(foreach report,$(3),$(2)/reports/$(report)=$(1)/reports/$(report))
+
+# $(call handoff_signoff,level,hand-off folder)
+handoff_signoff = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(foreach report,$(HANDOFF_REPORTS), \
+  $(2)/signoff/timing/$(mode)/$(corner)/$(report).rpt=$(HANDOFF_SIGNOFF)/$(1)/timing/$(mode)/$(corner)/$(report).rpt)))
+
+# $(call handoff_traces,comparison,hand-off folder,trace files)
+handoff_traces = $(2)/compare.log=$(HANDOFF_TRACE)/$(1)/compare.log \
+  $(foreach side,reference candidate,$(foreach file,build.log run.log $(3),$(2)/$(side)/$(file)=$(HANDOFF_TRACE)/$(1)/$(side)/$(file)))
+
+# $(call handoff_top,build folder,hand-off folder,level)
+handoff_top = $(2)/esu.odb=$(1)/6_final.odb $(2)/esu.gds=$(1)/6_final.gds \
+  $(2)/esu.lef=$(1)/views/esu.lef $(foreach corner,slow typical fast,$(2)/esu_$(corner).lib=$(1)/views/esu_$(corner).lib) \
+  $(2)/esu.v=$(1)/6_final.v $(2)/esu.def=$(1)/6_final.def \
+  $(2)/esu.func.spef=$(1)/6_final.func.spef $(2)/esu.shift.spef=$(1)/6_final.shift.spef \
+  $(2)/esu.func.sdc=$(ESU_FUNC_SDC) $(2)/esu.shift.sdc=$(ESU_SHIFT_SDC) \
+  $(call handoff_router,$(1),$(2),$(ESU_FINAL_REPORTS)) $(call handoff_signoff,$(3),$(2))
+
+# Port-trace comparisons
+# They are the comparisons of ci-own and late-trace, run again into folders
+# of their own, because neither keeps its verdict on disk. A comparison that
+# fails stops the hand-off.
+# $(call handoff_trace,comparison,options,prerequisites)
+define handoff_trace
+$(HANDOFF_TRACE)/$(1)/compare.log: $(3) FORCE
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	bash scripts/trace_compare.sh $(2) --build $$(@D) > $$@.part 2>&1 || { tail -n 20 $$@.part; exit 1; }
+	mv $$@.part $$@
+	grep -E ' match: |PASS' $$@
+endef
+
+$(eval $(call handoff_trace,baseline,,))
+$(eval $(call handoff_trace,release_1_0,--lanes --commit 9ac2711,))
+
+HANDOFF_FILES := $(call handoff_top,$(ESU_DIR),$(ESU_HANDOFF),esu) \
+                 $(call handoff_traces,baseline,$(ESU_HANDOFF)/trace/baseline,trace.txt) \
+                 $(call handoff_traces,release_1_0,$(ESU_HANDOFF)/trace/release_1_0,trace.txt lanes.txt)
+
+handoff-files: $(ESU_DIR)/6_final.gds $(ESU_DIR)/6_final.shift.figures $(ESU_VIEWS) \
+               $(HANDOFF_TRACE)/baseline/compare.log $(HANDOFF_TRACE)/release_1_0/compare.log
+	@mkdir -p $(dir $(HANDOFF_LIST))
+	@printf '%s\n' $(HANDOFF_FILES) | sed -e 's|^$(HANDOFF_DIR)/||' -e 's|=|\t|' > $(HANDOFF_LIST)
+	python3 scripts/handoff_manifest.py --list $(HANDOFF_LIST) --out $(HANDOFF_DIR) --run "$(HANDOFF_RUN)"
+
+handoff-bad:
+	bash tests/cases/handoff_manifest_negative.sh
+
+.PHONY: handoff-bad
 
 # ------------------------------------------------------------------------
 # Targets
@@ -155,5 +208,3 @@ signoff-esu: final-esu timing-final-esu feed-check-esu
 handoff:
 	$(MAKE) final-lane views-lane
 	$(MAKE) handoff-files
-
-handoff-files: $(ESU_HANDOFF)/esu.gds

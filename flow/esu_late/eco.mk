@@ -120,36 +120,36 @@ OWN_CHECKS += equiv-late equiv-late-bad frozen-late scan-check-late flat-timing-
 # Hand-off
 # ------------------------------------------------------------------------
 
-# Each level goes to a folder of its own under build/handoff. The routed
-# databases stay in the build folders.
+# Each level goes to a folder of its own under build/handoff, its routed
+# database included. The late revision is handed off as the base is.
 $(ESU_LATE_DIR)/views/esu_%.lib: $(ESU_LATE_DIR)/6_final.func.figures $(ESU_FLOW)/views.tcl
 	$(call timed_step,$(ESU_LATE_DIR),views_$*,VIEW_CORNER=$* $(call ESU_LATE_LAYOUT,$(ESU_FLOW)/views.tcl))
 
 $(ESU_LATE_DIR)/views/esu.lef: $(ESU_LATE_DIR)/views/esu_slow.lib
 
-ESU_LATE_VIEWS := $(ESU_LATE_DIR)/views/esu.lef $(addprefix $(ESU_LATE_DIR)/views/esu_,slow.lib typical.lib fast.lib)
+ESU_LATE_VIEWS   := $(ESU_LATE_DIR)/views/esu.lef $(addprefix $(ESU_LATE_DIR)/views/esu_,slow.lib typical.lib fast.lib)
+ESU_LATE_HANDOFF := $(HANDOFF_DIR)/esu_late
+LANE_HANDOFF     := $(HANDOFF_DIR)/esu_lane
+LANE_REPORTS     := $(foreach corner,slow fast,$(foreach check,setup hold,6_final.func.$(corner).$(check).rpt)) \
+                    6_final.skew.rpt 6_final.limits.rpt
 
-build/handoff/esu_late/esu.gds: $(ESU_LATE_DIR)/6_final.gds $(ESU_LATE_DIR)/6_final.shift.figures $(ESU_LATE_VIEWS)
-	mkdir -p $(dir $@)
-	cp $(ESU_LATE_VIEWS) $(dir $@)
-	cp $(ESU_LATE_DIR)/6_final.v $(dir $@)esu.v
-	cp $(ESU_LATE_DIR)/6_final.def $(dir $@)esu.def
-	cp $(ESU_LATE_DIR)/6_final.func.spef $(dir $@)esu.func.spef
-	cp $(ESU_LATE_DIR)/6_final.shift.spef $(dir $@)esu.shift.spef
-	cp $(ESU_FUNC_SDC) $(ESU_SHIFT_SDC) $(dir $@)
-	cp $< $@
+# The lane's layout is extracted once, for both modes.
+LANE_HANDOFF_FILES := $(LANE_HANDOFF)/esu_lane.odb=$(LANE_DIR)/6_final.odb $(LANE_HANDOFF)/esu_lane.gds=$(LANE_DIR)/6_final.gds \
+  $(LANE_HANDOFF)/esu_lane.lef=$(LANE_VIEW_DIR)/esu_lane.lef \
+  $(foreach corner,$(LANE_CORNERS),$(LANE_HANDOFF)/esu_lane_$(corner).lib=$(LANE_VIEW_DIR)/esu_lane_$(corner).lib) \
+  $(LANE_HANDOFF)/esu_lane.v=$(LANE_DIR)/6_final.v $(LANE_HANDOFF)/esu_lane.def=$(LANE_DIR)/6_final.def \
+  $(LANE_HANDOFF)/esu_lane.spef=$(LANE_DIR)/6_final.spef \
+  $(LANE_HANDOFF)/esu_lane.func.sdc=$(LANE_FUNC_SDC) $(LANE_HANDOFF)/esu_lane.shift.sdc=$(LANE_SHIFT_SDC) \
+  $(call handoff_router,$(LANE_DIR),$(LANE_HANDOFF),$(LANE_REPORTS)) $(call handoff_signoff,esu_lane,$(LANE_HANDOFF))
 
-build/handoff/esu_lane/esu_lane.gds: $(LANE_DIR)/6_final.gds $(LANE_VIEW_DIR)/esu_lane.lef \
-                                     $(foreach corner,$(LANE_CORNERS),$(LANE_VIEW_DIR)/esu_lane_$(corner).lib)
-	mkdir -p $(dir $@)
-	cp $(LANE_VIEW_DIR)/esu_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEW_DIR)/esu_lane_$(corner).lib) $(dir $@)
-	cp $(LANE_DIR)/6_final.v $(dir $@)esu_lane.v
-	cp $(LANE_DIR)/6_final.def $(dir $@)esu_lane.def
-	cp $(LANE_DIR)/6_final.spef $(dir $@)esu_lane.spef
-	cp $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC) $(dir $@)
-	cp $< $@
+$(eval $(call handoff_trace,late,--reference . --candidate $(LATE_SRC),$(LATE_SRC)/patched))
 
-handoff-files: build/handoff/esu_lane/esu_lane.gds build/handoff/esu_late/esu.gds
+HANDOFF_FILES += $(LANE_HANDOFF_FILES) $(call handoff_top,$(ESU_LATE_DIR),$(ESU_LATE_HANDOFF),esu_late) \
+                 $(call handoff_traces,late,$(ESU_LATE_HANDOFF)/trace/base_rtl,trace.txt)
+
+handoff-files: $(LANE_DIR)/6_final.gds $(LANE_VIEW_DIR)/esu_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEW_DIR)/esu_lane_$(corner).lib) \
+               $(ESU_LATE_DIR)/6_final.gds $(ESU_LATE_DIR)/6_final.shift.figures $(ESU_LATE_VIEWS) \
+               $(HANDOFF_TRACE)/late/compare.log
 
 # ------------------------------------------------------------------------
 # Targets
