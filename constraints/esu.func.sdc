@@ -7,7 +7,15 @@
 # Clocks
 # --------------------------------------------------------------------------
 
-create_clock -name clk      -period 1111 [get_ports clk]
+# Core period of the 1.0 GHz grade. Every budget below that follows the core
+# clock is a share of it (specification, section 6.1): south 65%, north 45%
+# in and 40% out, and one period for the reset pin and the crossings.
+set core_period 1000
+set south_budget [expr {0.65 * $core_period}]
+set north_in_budget [expr {0.45 * $core_period}]
+set north_out_budget [expr {0.40 * $core_period}]
+
+create_clock -name clk      -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 33 [all_clocks]
@@ -47,17 +55,17 @@ set ring_clock [at_mean_arrival ring_clk]
 
 # South edge
 set edge_inputs [get_ports {edge_valid edge_data[*]}]
-set_input_delay  {*}$core_clock -max 722 $edge_inputs
+set_input_delay  {*}$core_clock -max $south_budget $edge_inputs
 set_input_delay  {*}$core_clock -min 0   $edge_inputs
-set_output_delay {*}$core_clock -max 722 [get_ports edge_ready]
+set_output_delay {*}$core_clock -max $south_budget [get_ports edge_ready]
 set_output_delay {*}$core_clock -min 0   [get_ports edge_ready]
 
 # North edge
 set node_inputs  [get_ports {node_valid node_desc[*] result_ready}]
 set node_outputs [get_ports {node_ready result_valid result_data[*]}]
-set_input_delay  {*}$core_clock -max 500 $node_inputs
+set_input_delay  {*}$core_clock -max $north_in_budget $node_inputs
 set_input_delay  {*}$core_clock -min 0   $node_inputs
-set_output_delay {*}$core_clock -max 444 $node_outputs
+set_output_delay {*}$core_clock -max $north_out_budget $node_outputs
 set_output_delay {*}$core_clock -min 0   $node_outputs
 
 # West edge
@@ -69,9 +77,9 @@ set_output_delay {*}$ring_clock -max 2500 $ring_outputs
 set_output_delay {*}$ring_clock -min 0    $ring_outputs
 
 # Scan ports, idle in this mode
-set_input_delay  {*}$core_clock -max 500 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_clock -max $north_in_budget [get_ports {scan_in[*]}]
 set_input_delay  {*}$core_clock -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 444 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -max $north_out_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0   [get_ports {scan_out[*]}]
 
 # --------------------------------------------------------------------------
@@ -90,7 +98,7 @@ set_input_delay -clock ring_clk -min 0 [get_ports ring_rst_n]
 # rst_n is asynchronous to clk. It reaches the first synchronizer stage
 # within one core period, and the output delay leaves the gates to the
 # ready and valid outputs the rest of that period.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ring_rst_n is asynchronous to ring_clk and is bounded the same way by one
@@ -107,9 +115,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # without clock latency, keeps every word bit and request within that
 # window. A clock group would drop the bound, so only hold is cut. Scan
 # links between the domains, idle in this mode, fall under the same bound.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Status word, status request and settings acknowledge, bounded likewise
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -10,4 +10,4 @@ source constraints/esu.func.sdc
 # clock arrival, and the derates on a 700 ps tree take about 70 ps from
 # each input path, with hold padding on top. Synthesis sees ideal clocks,
 # so it times the ingress inputs 100 ps later than the functional budget.
-set_input_delay {*}$core_clock -max 822 $edge_inputs
+set_input_delay {*}$core_clock -max [expr {$south_budget + 100}] $edge_inputs

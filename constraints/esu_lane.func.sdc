@@ -6,7 +6,10 @@
 # Clock
 # ------------------------------------------------------------------------
 
-create_clock -name clk -period 1111 [get_ports clk]
+# Core period of the 1.0 GHz grade. The top-side budgets below are written
+# from it (specification, section 6.1).
+set core_period 1000
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -51,16 +54,18 @@ set outside [at_mean_arrival clk]
 # FF and its setup at SS inside the same window, and 5% derates on both
 # clock paths take 30 ps of it at SS. At 231 ps, 14 such registers missed
 # setup by up to 4.5 ps while the top met its side with the lane's views.
+set lane_beat_window 251
 set beat_inputs [get_ports {beat_data* beat_node* beat_mask* cfg_leaky_slope* scan_in*}]
-set_input_delay {*}$outside -max 860 $beat_inputs
+set_input_delay {*}$outside -max [expr {$core_period - $lane_beat_window}] $beat_inputs
 set_input_delay {*}$outside -min 0   $beat_inputs
 
 # The handshake and the reset also pass gates inside the lane.
 set control_inputs [get_ports {rst_n part_ready}]
-set_input_delay {*}$outside -max 667 $control_inputs
+set_input_delay {*}$outside -max [expr {0.60 * $core_period}] $control_inputs
 set_input_delay {*}$outside -min 0   $control_inputs
 
-# Partials and credits go from lane registers to top registers.
+# Partials and credits go from lane registers to top registers; the top
+# keeps 63% of the period.
 set lane_outputs [get_ports {part_valid part_tag* part_split part_data* credit_taken scan_out*}]
-set_output_delay {*}$outside -max 700 $lane_outputs
+set_output_delay {*}$outside -max [expr {0.63 * $core_period}] $lane_outputs
 set_output_delay {*}$outside -min 0   $lane_outputs

@@ -30,8 +30,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "ring_clk",

@@ -25,7 +25,7 @@ block contains every synchronizer that their crossings need.
 =============  ========  ============================================================
 Port           Period    Source at the chip
 =============  ========  ============================================================
-``clk``        1.111 ns  the channel's pin rate divided by eight
+``clk``        1.000 ns  the channel's pin rate divided by eight
 ``ring_clk``   5.0 ns    the register ring's clock
 ``scan_clk``   10.0 ns   the test controller, used while ``scan_mode`` is 1
 =============  ========  ============================================================

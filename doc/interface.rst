@@ -30,7 +30,7 @@ both high.
 ====================  =====  =====  ================================================
 Port                  Dir    Width  Description
 ====================  =====  =====  ================================================
-``clk``               in     1      core clock, 1.111 ns
+``clk``               in     1      core clock, 1.000 ns
 ``rst_n``             in     1      core reset, active low, asynchronous to ``clk``
 ``edge_valid``        in     1      beat valid
 ``edge_data``         in     608    four slots of 152 bits, slot k at [152k+151:152k]

@@ -27,24 +27,27 @@ sdc  = ["constraints/esu_lane.shift.sdc"]
 
 # The top drives part_ready and rst_n from registers; the beat and settings
 # inputs come through the router and go straight into input registers here,
-# so they may arrive late. Outputs leave lane registers.
+# so they may arrive late. Outputs leave lane registers. The budgets are
+# shares of the core period, as in constraints/esu_lane.func.sdc: 60% for
+# the handshake and reset, 63% for outputs, and for beat and settings inputs
+# the period less the lane's 251 ps (74.9% at 1000 ps).
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.667]
-output_ns = [0.0, 0.7]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 63.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "beat_*"
 modes = ["func"]
-input_ns = [0.0, 0.86]
+input_pct = [0.0, 74.9]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 0.86]
+input_pct = [0.0, 74.9]
 
 [[timing.port]]
 name = "*"
