@@ -27,10 +27,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-lassign [exact_outline [expr {$cell_area + $macro_area}] $target_utilization $outline_ratio $core_margin 0] \
-  die_width die_height utilization
+# The die is release 1.1's, so that the top drops into the same chip
+# floorplan; the measured area only gives the utilization.
+lassign $die_size die_width die_height
 set core_width  [expr {$die_width  - 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 puts [format "floorplan: cells %.0f um2, macros and lanes %.0f um2" $cell_area $macro_area]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.3f" \

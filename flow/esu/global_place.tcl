@@ -33,7 +33,4 @@ puts "global place: $members ingress cells kept within $ingress_reach um of the 
 # Placement only fixes the scan order here, so wire length alone drives it.
 global_placement -density $place_density
 
-# Pins follow the placed cells, the beat pins their registers above all.
-place_top_pins
-
 save_stage $build_dir/3_1_global_place.odb

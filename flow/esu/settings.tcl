@@ -20,6 +20,7 @@ set_thread_count 6
 
 set target_utilization  0.52
 set outline_ratio       {2 1}
+set die_size            {592.920 296.460}
 set core_margin         2.16
 set south_band          35.0
 set channel_max         12.0
@@ -34,9 +35,8 @@ set queue_gap           16.0
 # Pins
 # --------------------------------------------------------------------------
 
+set pin_list            flow/esu/pins_release_1_1.txt
 set south_span          120.0
-set pin_layers_h        M4
-set pin_layers_v        M5
 
 # --------------------------------------------------------------------------
 # Power
@@ -265,34 +265,29 @@ proc to_microns {units} {
   expr {double($units) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
-# Pins by edge: the south pins around the centre under the ingress register,
-# the north pins east of the descriptor queue SRAMs over the normalizer and
-# result register, and the ring pins on the west edge of the north band.
+# Pins where release 1.1 has them, so that the top drops into the same chip
+# floorplan: name, layer, centre and shape come from the list that
+# scripts/pin_list.py wrote from that layout. Supply pins are the grid's.
 proc place_top_pins {} {
-  global south_span queue_ram pin_layers_h pin_layers_v
-  set die [[ord::get_db_block] getDieArea]
-  set die_width  [to_microns [$die xMax]]
-  set die_height [to_microns [$die yMax]]
-  set centre     [expr {$die_width / 2}]
-
-  set queue_east 0.0
-  foreach inst [instances_of $queue_ram] {
-    set queue_east [expr {max($queue_east, [to_microns [[$inst getBBox] xMax]])}]
+  global pin_list
+  set placed 0
+  set file [open $pin_list]
+  while {[gets $file line] >= 0} {
+    if {[lindex $line 0] ne "pin" || [lindex $line 1] eq "core"} { continue }
+    lassign $line - - - name - layer x y - x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list $x $y] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed
   }
-  set lane_top 0.0
-  foreach inst [instances_of esu_lane] {
-    set lane_top [expr {max($lane_top, [to_microns [[$inst getBBox] yMax]])}]
+  close $file
+  set signal_ports 0
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[[$term getNet] getSigType] ni {POWER GROUND}} { incr signal_ports }
   }
-
-  set south [format "bottom:%.3f-%.3f" [expr {$centre - $south_span / 2}] [expr {$centre + $south_span / 2}]]
-  set north [format "top:%.3f-%.3f" [expr {$queue_east + 6.0}] [expr {$die_width - 10.0}]]
-  set west  [format "left:%.3f-%.3f" [expr {$lane_top + 4.0}] [expr {$die_height - 4.0}]]
-  puts "pins: south $south, north $north, west $west"
-
-  set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_* edge_*}] -region $south
-  set_io_pin_constraint -pin_names [get_ports {node_* result_*}]        -region $north
-  set_io_pin_constraint -pin_names [get_ports {ring_*}]                 -region $west
-  place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -min_distance 2 -min_distance_in_tracks
+  if {$placed != $signal_ports} {
+    error "pins: $placed listed in $pin_list, $signal_ports signal ports in the design"
+  }
+  puts "pins: $placed placed from $pin_list"
 }
 
 # Instances of one master, in name order

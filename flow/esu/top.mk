@@ -103,7 +103,7 @@ endef
 
 $(eval $(call esu_stage,2_1_floorplan,floorplan,$(ESU_DIR)/1_synth.v))
 $(eval $(call esu_stage,2_2_macros,macros,$(ESU_DIR)/2_1_floorplan.odb))
-$(eval $(call esu_stage,2_3_pins,pins,$(ESU_DIR)/2_2_macros.odb))
+$(eval $(call esu_stage,2_3_pins,pins,$(ESU_DIR)/2_2_macros.odb flow/esu/pins_release_1_1.txt))
 $(eval $(call esu_stage,2_4_power,power,$(ESU_DIR)/2_3_pins.odb))
 $(eval $(call esu_stage,2_5_scan_swap,scan_swap,$(ESU_DIR)/2_4_power.odb flow/common/scan.tcl))
 $(eval $(call esu_stage,3_1_global_place,global_place,$(ESU_DIR)/2_5_scan_swap.odb))

@@ -31,9 +31,12 @@ proc master_size {master_name} {
 proc snap_down {value grid} { expr {floor($value / $grid + 1e-9) * $grid} }
 
 # ------------------------------------------------------------------------
-# Outline from measured area
+# Outline
 # ------------------------------------------------------------------------
 
+# The die is release 1.1's, so that the lane drops into the same top; the
+# measured area only gives the utilization, which check_floorplan.py holds
+# to the target.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -57,8 +60,10 @@ set stack_gap    [expr {ceil(2 * $macro_halo / $macro_grid_y) * $macro_grid_y}]
 set stack_height [expr {$feature_height + $stack_gap + $descriptor_height}]
 set least_height [expr {$stack_height + 2 * ($m + $macro_halo + $macro_grid_y)}]
 
-lassign [exact_outline [expr {$cell_area + $macro_area}] $target_utilization $outline_ratio $m $least_height] \
-  die_width die_height
+lassign $die_size die_width die_height
+if {$die_height < $least_height} {
+  error [format "die height %.3f um is below the SRAM stack's %.3f um" $die_height $least_height]
+}
 
 set core_box [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site $site_name

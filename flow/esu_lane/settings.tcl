@@ -19,6 +19,7 @@ set_thread_count 6
 
 set target_utilization  0.52
 set outline_ratio       {2 3}
+set die_size            {113.940 170.910}
 set core_margin         2.16
 set macro_halo          2.0
 set feature_ram         fakeram_256x128
