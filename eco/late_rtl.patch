@@ -86,18 +86,35 @@
 -  logic [19:0] captured_word;
 +  logic [20:0] captured_word;
    logic        word_fresh;
-   logic        word_differs;
-   logic        apply_first;
-@@ -101,7 +102,7 @@
-   // The first word after a core reset applies at once, as nothing has been
+   logic [19:0] next_settings;
+   logic        captured_word_differs;
+@@ -106,11 +107,11 @@
+   // The register loads from the ring node's word, and its name keeps it under
+   // the shift constraints' hold cut on captured_word*. Shift hold padding on
+   // this crossing would break its one-period bound in func.
+-  assign next_settings = apply_word ? captured_word : {cfg_leaky_slope, cfg_threshold};
++  assign next_settings = apply_word ? captured_word[19:0] : {cfg_leaky_slope, cfg_threshold};
+ 
+   always_ff @(posedge clk) begin
+     if (capture) begin
+-      captured_word_differs <= settings_word != next_settings;
++      captured_word_differs <= settings_word[19:0] != next_settings;
+     end
+   end
+ 
+@@ -119,7 +120,10 @@
    // assigned yet. A later change waits until the router has forwarded every
    // assigned edge and the lanes have scored them.
--  assign word_differs = captured_word != {cfg_leaky_slope, cfg_threshold};
-+  assign word_differs = captured_word != {cfg_keep_whole, cfg_leaky_slope, cfg_threshold};
    assign apply_first  = word_fresh & ~core_ready;
-   assign start_hold   = word_fresh & core_ready & ~hold_assign & word_differs;
+-  assign start_hold   = word_fresh & core_ready & ~hold_assign & captured_word_differs;
++  // The keep_whole bit joins here rather than in the registered compare, so
++  // that the routed base takes it as one gate into the hold_assign update.
++  assign start_hold   = word_fresh & core_ready & ~hold_assign
++                      & (captured_word_differs | (captured_word[20] != cfg_keep_whole));
    assign drained      = core_ready & hold_assign & router_idle & (idle_count == DRAIN_CYCLES);
-@@ -142,9 +143,11 @@
+   assign apply_word   = apply_first | drained;
+ 
+@@ -158,9 +162,11 @@
      if (!core_rst_n) begin
        cfg_threshold   <= DEFAULT_THRESHOLD;
        cfg_leaky_slope <= DEFAULT_SLOPE;
@@ -109,7 +126,7 @@
      end
    end
  
-@@ -181,7 +184,7 @@
+@@ -197,7 +203,7 @@
  
    always_ff @(posedge clk) begin
      if (status_start) begin

@@ -35,7 +35,8 @@ module esu_settings (
   logic        capture;
   logic [19:0] captured_word;
   logic        word_fresh;
-  logic        word_differs;
+  logic [19:0] next_settings;
+  logic        captured_word_differs;
   logic        apply_first;
   logic        start_hold;
   logic        drained;
@@ -97,13 +98,28 @@ module esu_settings (
     end
   end
 
+  // Word compare
+  // The compare is registered at the capture, so that start_hold and the
+  // hold_assign update start from registers. It is made against the settings
+  // in force one cycle later, when start_hold reads it, and only a drained
+  // apply in the capture cycle changes those, hence next_settings.
+  // The register loads from the ring node's word, and its name keeps it under
+  // the shift constraints' hold cut on captured_word*. Shift hold padding on
+  // this crossing would break its one-period bound in func.
+  assign next_settings = apply_word ? captured_word : {cfg_leaky_slope, cfg_threshold};
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      captured_word_differs <= settings_word != next_settings;
+    end
+  end
+
   // Apply decision
   // The first word after a core reset applies at once, as nothing has been
   // assigned yet. A later change waits until the router has forwarded every
   // assigned edge and the lanes have scored them.
-  assign word_differs = captured_word != {cfg_leaky_slope, cfg_threshold};
   assign apply_first  = word_fresh & ~core_ready;
-  assign start_hold   = word_fresh & core_ready & ~hold_assign & word_differs;
+  assign start_hold   = word_fresh & core_ready & ~hold_assign & captured_word_differs;
   assign drained      = core_ready & hold_assign & router_idle & (idle_count == DRAIN_CYCLES);
   assign apply_word   = apply_first | drained;
 
