@@ -48,21 +48,26 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Beat and settings inputs go straight into the lane's port registers, so
-# the top keeps most of the cycle for its router logic. The lane keeps
-# 251 ps, because a port register on a long wire needs its hold padding at
-# FF and its setup at SS inside the same window, and 5% derates on both
-# clock paths take 30 ps of it at SS. At 231 ps, 14 such registers missed
-# setup by up to 4.5 ps while the top met its side with the lane's views.
-set lane_beat_window 251
-set beat_inputs [get_ports {beat_data* beat_node* beat_mask* cfg_leaky_slope* scan_in*}]
-set_input_delay {*}$outside -max [expr {$core_period - $lane_beat_window}] $beat_inputs
-set_input_delay {*}$outside -min 0   $beat_inputs
+# Every input is due at 60% of the period. The beat and settings inputs go
+# straight into the lane's port registers, whose hold padding and setup
+# share the lane's part of the window. At 1.0 GHz, with the lane keeping
+# 251 ps, the top's side of the beat paths met by 462 ps at SS on the
+# lane's views and the lane's side by 14 ps, so the lane now keeps 40% of
+# the period. The scan inputs, idle in this mode, come from the top's chain
+# registers beside the lane.
+set lane_inputs [get_ports {beat_data* beat_node* beat_mask* cfg_leaky_slope* rst_n part_ready scan_in*}]
+set beat_inputs [get_ports {beat_data* beat_node* beat_mask* cfg_leaky_slope*}]
+set_input_delay {*}$outside -max [expr {0.60 * $core_period}] $lane_inputs
+set_input_delay {*}$outside -min 0 [get_ports {rst_n part_ready scan_in*}]
 
-# The handshake and the reset also pass gates inside the lane.
-set control_inputs [get_ports {rst_n part_ready}]
-set_input_delay {*}$outside -max [expr {0.60 * $core_period}] $control_inputs
-set_input_delay {*}$outside -min 0   $control_inputs
+# The router's and the settings' registers reach the beat and settings pins
+# no sooner than 80 ps after the lane's mean register clock in flat timing
+# at FF with the early derate, the router leaves' offset from the mean
+# included (R023's layout: 80.6 ps on the beat pins, 86.6 ps on the settings
+# pins). The lane counts on half of that, so that its port registers carry
+# less hold padding; flat timing holds the top to it.
+set beat_minimum 40
+set_input_delay {*}$outside -min $beat_minimum $beat_inputs
 
 # Partials and credits go from lane registers to top registers; the top
 # keeps 63% of the period.

@@ -46,13 +46,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
 # The same shares of the period as in the functional mode
-set beat_inputs [get_ports {beat_data* beat_node* beat_mask* cfg_leaky_slope* scan_in*}]
-set_input_delay {*}$outside -max 7900 $beat_inputs
-set_input_delay {*}$outside -min 0    $beat_inputs
-
-set control_inputs [get_ports {rst_n part_ready}]
-set_input_delay {*}$outside -max 6000 $control_inputs
-set_input_delay {*}$outside -min 0    $control_inputs
+set lane_inputs [get_ports {beat_data* beat_node* beat_mask* cfg_leaky_slope* rst_n part_ready scan_in*}]
+set_input_delay {*}$outside -max 6000 $lane_inputs
+set_input_delay {*}$outside -min 0    $lane_inputs
 
 set lane_outputs [get_ports {part_valid part_tag* part_split part_data* credit_taken scan_out*}]
 set_output_delay {*}$outside -max 6300 $lane_outputs

@@ -26,28 +26,33 @@ sdc  = ["constraints/esu_lane.shift.sdc"]
 # --------------------------------------------------------------------------
 
 # The top drives part_ready and rst_n from registers; the beat and settings
-# inputs come through the router and go straight into input registers here,
-# so they may arrive late. Outputs leave lane registers. The budgets are
-# shares of the core period, as in constraints/esu_lane.func.sdc: 60% for
-# the handshake and reset, 63% for outputs, and for beat and settings inputs
-# the period less the lane's 251 ps (74.9% at 1000 ps).
+# inputs come through the router and go straight into input registers here.
+# Outputs leave lane registers. The budgets are shares of the core period,
+# as in constraints/esu_lane.func.sdc: 60% for every input and 63% for
+# outputs, with a minimum of 40 ps (4%) on the beat and settings inputs,
+# which flat timing holds the top to.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_pct = [0.0, 60.0]
+input_pct = [4.0, 60.0]
 output_pct = [0.0, 63.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = "beat_*"
+name = "rst_n"
 modes = ["func"]
-input_pct = [0.0, 74.9]
+input_pct = [0.0, 60.0]
 
 [[timing.port]]
-name = "cfg_*"
+name = "part_ready"
 modes = ["func"]
-input_pct = [0.0, 74.9]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0.0, 60.0]
 
 [[timing.port]]
 name = "*"
@@ -56,16 +61,6 @@ input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
-
-[[timing.port]]
-name = "beat_*"
-modes = ["shift"]
-input_ns = [0.0, 7.9]
-
-[[timing.port]]
-name = "cfg_*"
-modes = ["shift"]
-input_ns = [0.0, 7.9]
 
 # --------------------------------------------------------------------------
 # Macros
