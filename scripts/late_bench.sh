@@ -98,7 +98,7 @@ for spec in "${cases[@]}"; do
   log=$build/${spec//[,=]/_}.log
   run_start=$(date +%s)
   status=0
-  (cd "$bench" && sim_bench_run "$build/obj/esu_tb" "${plusargs[@]}" +period_ns=1.111) > "$log" 2>&1 || status=$?
+  (cd "$bench" && sim_bench_run "$build/obj/esu_tb" "${plusargs[@]}" +period_ns=1.0) > "$log" 2>&1 || status=$?
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1 || true)
   if [ "$status" -eq 0 ] && [ "$verdict" = "BENCH PASS" ]; then
     result=PASS

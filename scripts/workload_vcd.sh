@@ -56,7 +56,7 @@ if ! sim_bench_binary esu_tb "$build/obj" "$build/files.f" "$build/cells.txt" > 
   tail -n 20 "$build/build.log"
   fail "the bench did not build, see $build/build.log"
 fi
-sim_bench_run "$build/obj/esu_tb" +test=workload "+vcd=$out" > "$build/run.log" 2>&1 \
+sim_bench_run "$build/obj/esu_tb" +test=workload +period_ns=1.0 "+vcd=$out" > "$build/run.log" 2>&1 \
   || { tail -n 20 "$build/run.log"; fail "the workload run failed, see $build/run.log"; }
 grep -q '^BENCH PASS' "$build/run.log" || fail "the workload run did not end in BENCH PASS"
 [ -s "$out" ] || fail "no dump was written"
