@@ -57,6 +57,8 @@ R022   late    b7ffa2c     sign-off     +11.6     0          +5.9         0     
 R023   lane    ded3bde     release      +4.7      0          +4.5         0         0      52,994
 R023   top     ded3bde     release      +15.9     0          +5.3         0         0      69,868
 R023   late    ded3bde     release      +11.6     0          +5.9         0         0      69,960
+R024   lane    986f1d2     routed       +2.4 *    0          --           0         --     40,710 / 53,971
+R024   top     986f1d2     routed       +0.3 *    0          --           0         --     46,233
 =====  ======  ==========  ===========  ========  =========  ===========  ========  =====  ==============
 
 2. Records
@@ -73,7 +75,9 @@ something: ``R001_first_synthesis.rst``, ``R004_top_placement.rst``,
 register bank), ``R020_first_gated_run.rst``, ``R021_clock_gating.rst``
 (the clock-gated lane), ``R022_shift_padding.rst`` (the same with the
 ring's shift padding and the late patch's setup margin) and
-``R023_release.rst`` (release 1.1, commit ded3bde).
+``R023_release.rst`` (release 1.1, commit ded3bde) and
+``R024_first_1ghz.rst`` (release 1.1's RTL and flow at 1.0 GHz; its slacks,
+marked with an asterisk, are the router's on its own extraction).
 R016 is described in R014 and R015: sign-off's timing group on the top of
 commit 2bf12a2, and its logic group (equiv, structure, crossings, frozen) on
 the late top of commit 140d069. R015's figures are the layout's own timing.
