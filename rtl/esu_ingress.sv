@@ -28,7 +28,6 @@ module esu_ingress (
   logic         accept;
   logic         pop;
   logic [1:0]   count;
-  logic [1:0]   count_next;
   logic         write_select_next;
   logic         ready_next;
   logic [2:0]   entry_slots [2];
@@ -82,10 +81,21 @@ module esu_ingress (
   end
 
   // Occupancy
+  // Both outcomes of a beat offer are formed from registers, and accept
+  // only selects between them at the end, so that edge_valid reaches the
+  // occupancy registers through two gates.
+  logic [1:0] count_kept;
+  logic [1:0] count_taken;
+  logic       ready_kept;
+  logic       ready_taken;
+
   assign count             = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]};
-  assign count_next        = count + {1'b0, accept} - {1'b0, pop};
+  assign count_kept        = count - {1'b0, pop};
+  assign count_taken       = count + 2'd1 - {1'b0, pop};
+  assign ready_kept        = core_ready & (count_kept <= 2'd1);
+  assign ready_taken       = core_ready & (count_taken <= 2'd1);
   assign write_select_next = write_select ^ accept;
-  assign ready_next        = core_ready & (count_next <= 2'd1);
+  assign ready_next        = accept ? ready_taken : ready_kept;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -108,7 +118,8 @@ module esu_ingress (
         end else if (pop && read_select == i[0]) begin
           entry_valid[i] <= 1'b0;
         end
-        load_entry[i] <= ready_next & (write_select_next == i[0]);
+        load_entry[i] <= accept ? ready_taken & (write_select != i[0])
+                                : ready_kept  & (write_select == i[0]);
       end
     end
   end
