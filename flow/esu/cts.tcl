@@ -153,6 +153,7 @@ foreach entry $srams {
 # the parasitics change.
 estimate_parasitics -placement
 read_tree_constraints $func_sdc
+count_south_inputs_later core_clock
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 

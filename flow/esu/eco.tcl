@@ -21,6 +21,69 @@ unset_dont_use $delay_cells
 # moves the slack of nearby nets by a few ps, so up to three rounds run.
 set block [ord::get_db_block]
 set spef $build_dir/[file rootname [file tail $output]].spef
+
+# A south pin feeds both ingress entries, and the hold repairs before and
+# after routing leave its delay cells with far more hold slack at FF than
+# the paths need (R025: +24 to +42 ps on failing entries, each ps of it
+# paid about 2.4 times over at SS). Before each functional repair, each
+# failing south path gives up the one delay cell of its buffer chain that
+# leaves the most hold slack at FF over every register behind it, as long
+# as that stays above this floor. The floor keeps 3 ps over the functional
+# margin for the shift mode, whose repair ran before. One cell goes per
+# chain and round, since the slacks are not timed again in between.
+set trim_hold_floor [expr {[dict get $eco_hold_margin func] + 3}]
+
+proc pin_delay_min {input output} {
+  expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise], \
+            [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}
+}
+
+proc trim_south_padding {} {
+  global trim_hold_floor eco_setup_margin
+  set removed {}
+  set loads {}
+  set locked [dict create]
+  foreach pin [get_pins -quiet {u_ingress.*/D}] {
+    if {[get_property $pin slack_max] >= $eco_setup_margin} continue
+    set chain {}
+    set best ""
+    set best_left $trim_hold_floor
+    set load $pin
+    while {1} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+      if {$driver eq ""} break
+      set cell [get_cells -of_objects $driver]
+      if {![string match *BUF* [get_property $cell ref_name]] && ![string match HB* [get_property $cell ref_name]]} break
+      set name [get_name $cell]
+      lappend chain $name
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      if {[string match hold* $name]} {
+        set left [expr {[get_property $driver slack_min] - [pin_delay_min $input $driver]}]
+        if {$left >= $best_left} {
+          set best $name
+          set best_left $left
+        }
+      }
+      set load $input
+    }
+    if {$best eq ""} continue
+    set busy 0
+    foreach name $chain { if {[dict exists $locked $name]} { set busy 1 } }
+    if {$busy} continue
+    foreach name $chain { dict set locked $name 1 }
+    lappend removed $best
+    set output [get_pins -of_objects [get_cells $best] -filter "direction == output"]
+    foreach sink [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set full [get_full_name $sink]
+      set cut [string last / $full]
+      lappend loads [list [string range $full 0 [expr {$cut - 1}]] [string range $full [expr {$cut + 1}] end]]
+    }
+  }
+  if {[llength $removed]} { remove_buffers {*}$removed }
+  puts "eco func: [llength $removed] delay cells taken off the south inputs' paths"
+  return $loads
+}
+
 lassign [split $routing_layers -] bottom_layer top_layer
 
 for {set round 1} {$round <= 3} {incr round} {
@@ -67,6 +130,9 @@ for {set round 1} {$round <= 3} {incr round} {
     dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   }
 
+  set trimmed_loads {}
+  if {$mode eq "func"} { set trimmed_loads [trim_south_padding] }
+
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   read_tree_constraints $sdc
   if {$mode eq "shift"} { derate_ring_clock_branch $ring_shift_early_derate }
@@ -79,6 +145,13 @@ for {set round 1} {$round <= 3} {incr round} {
   # Wires of every net on a new, moved or resized cell are removed, so
   # that the router connects them afresh.
   set touched [dict create]
+  foreach load $trimmed_loads {
+    lassign $load name pin
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm $pin] getNet]
+    dict set touched [$net getName] $net
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]

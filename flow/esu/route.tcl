@@ -27,6 +27,7 @@ global_route -verbose -congestion_report_file $report_dir/5_1_grt.congestion.rpt
 
 estimate_parasitics -global_routing
 read_tree_constraints $func_sdc
+count_south_inputs_later core_clock
 global_route -start_incremental
 repair_design {*}[case_port_options] -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $hold_setup_margin {*}[missed_hold_options] -max_utilization 70

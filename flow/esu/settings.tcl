@@ -100,7 +100,8 @@ set clock_max_slew      45
 
 # Sign-off's extraction reads hold up to 4 ps worse than the router's on
 # the input ports' padded paths, so the functional repair on extracted
-# wires aims 15 ps past zero. Its hold repair keeps setup, which the shift
+# wires aims 10 ps past zero. At 1.0 GHz every ps of it costs the south
+# inputs about 2 ps of setup at SS (15 ps left them at -27 ps). Its hold repair keeps setup, which the shift
 # mode's repair cannot see. Shift mode pads the same input paths, and the
 # functional padding already covers most of them, so its repair on
 # extracted wires aims only 5 ps past zero and the estimated stages 10 ps.
@@ -111,7 +112,7 @@ set routed_hold_margin  10
 # the longest path into the ingress they had taken 75 ps at the slow corner.
 set hold_setup_margin     40
 set eco_hold_setup_margin 10
-set eco_hold_margin     [dict create func 15 shift 5]
+set eco_hold_margin     [dict create func 10 shift 5]
 
 # In shift, scan_clk reaches the ring registers through the ring clock mux
 # and the buffers ahead of it, about 100 ps before the core registers' tree
@@ -126,15 +127,32 @@ set eco_hold_margin     [dict create func 15 shift 5]
 # they stand.
 set ring_shift_early_derate 0.85
 
+# Hold padding placed before detailed routing gains 20 to 35 ps on the
+# routed wires: the south inputs ended at +24 to +34 ps of hold at FF in
+# both modes, each ps of it costing about 2.4 ps of setup at SS in a window
+# of 350 ps, and counting them 15 ps later changed little. The repairs on
+# estimated wires therefore count those inputs this much later than their
+# minimum of 0, and the repairs on extracted wires pad them to the
+# constraints as they stand.
+set south_preroute_minimum 40
+
+proc count_south_inputs_later {reference} {
+  global south_preroute_minimum
+  set_input_delay {*}[set ::$reference] -min $south_preroute_minimum [get_ports {edge_valid edge_data[*]}]
+}
+
 # Setup on the south inputs ends within a ps of zero, and sign-off's own
 # extraction reads it a little differently, so the functional repair on
 # extracted wires aims 5 ps past zero.
 set eco_setup_margin    5
 
 # Behind the tree, repair may use SLVT and the HB delay cells, which hold
-# repair needs far fewer of than plain buffers.
+# repair needs far fewer of than plain buffers. Only the LVT and SLVT delay
+# cells are taken: their delay grows 2.05 to 2.1 times from FF to SS, the
+# RVT ones' 2.4 to 2.6 times, and on the south inputs each ps of hold
+# padding at FF is paid again at SS inside a window of 350 ps.
 set backend_dont_use_cells [lsearch -all -inline -not -regexp $dont_use_cells {^(SDF|ICG)}]
-set delay_cells            HB*_ASAP7_75t_*
+set delay_cells            {HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}
 
 # --------------------------------------------------------------------------
 # Routing

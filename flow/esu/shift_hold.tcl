@@ -14,6 +14,7 @@ unset_dont_use $delay_cells
 # and ring registers become same-clock paths with the skew of two trees.
 estimate_parasitics -placement
 read_tree_constraints $shift_sdc
+count_south_inputs_later scan_clock
 repair_timing -hold -hold_margin $routed_hold_margin {*}[missed_hold_options] -max_utilization 70
 pad_lane_choice
 detailed_placement
