@@ -53,18 +53,21 @@ $(ESU_DIR)/lane/esu_lane.lef: $(ESU_DIR)/lane/views.sum
 
 else
 
-$(ESU_DIR)/lane/views.sum: scripts/esu_top_lane_abstract.py rtl/esu_lane.sv FORCE
+$(ESU_DIR)/lane/views.sum: scripts/esu_top_lane_abstract.py rtl/esu_lane.sv $(ESU_FUNC_SDC) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) $(wildcard $(basename $(ESU_LANE_LAYOUT)).def) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The lane's inputs go straight into its port registers, so they are due
-# 900 ps after the clock. Its outputs leave registers 150 ps after it
-# (961 ps ahead of the next edge). One view serves both corners.
+# 211 ps before the next clock edge. Its outputs leave registers 150 ps
+# after the clock. One view serves both corners. The period is the one that
+# the top's SDC sets.
+ESU_PERIOD := $(shell awk '$$1 == "set" && $$2 == "core_period" { print $$3 }' $(ESU_FUNC_SDC))
+
 $(ESU_DIR)/lane/esu_lane.lef: $(ESU_DIR)/lane/views.sum
 	python3 scripts/esu_top_lane_abstract.py --rtl rtl/esu_lane.sv \
 	  $(if $(ESU_LANE_LAYOUT),--pins $(basename $(ESU_LANE_LAYOUT)).def) \
-	  --input-budget 900 --output-budget 961 \
+	  --period $(ESU_PERIOD) --input-budget $$(( $(ESU_PERIOD) - 211 )) --output-budget $$(( $(ESU_PERIOD) - 150 )) \
 	  --lef $@ --lib $(ESU_DIR)/lane/esu_lane_slow.lib
 	cp $(ESU_DIR)/lane/esu_lane_slow.lib $(ESU_DIR)/lane/esu_lane_typical.lib
 	cp $(ESU_DIR)/lane/esu_lane_slow.lib $(ESU_DIR)/lane/esu_lane_fast.lib
@@ -187,7 +190,7 @@ outline-esu: $(ESU_DIR)/2_1_floorplan.odb
 	python3 scripts/check_outline.py --def $(ESU_DIR)/2_1_floorplan.def --ratio 2:1
 	! python3 scripts/check_outline.py --def tests/cases/outline_bad/esu.def --ratio 2:1
 
-ci-esu: check-esu check-esu-bad outline-esu timing-esu congestion-esu feed-check-esu feed-points-bad
+ci-esu: check-esu check-esu-bad outline-esu timing-esu congestion-esu feed-check-esu feed-points-bad pin-check-placed
 	@echo "ci-esu: placed top in $(ESU_DIR)/3_place.def"
 
 clean-esu:
