@@ -48,17 +48,19 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Every input is due at 60% of the period. The beat and settings inputs go
-# straight into the lane's port registers, whose hold padding and setup
-# share the lane's part of the window. At 1.0 GHz, with the lane keeping
-# 251 ps, the top's side of the beat paths met by 462 ps at SS on the
-# lane's views and the lane's side by 14 ps, so the lane now keeps 40% of
-# the period. The scan inputs, idle in this mode, come from the top's chain
-# registers beside the lane.
-set lane_inputs [get_ports {beat_data* beat_node* beat_mask* cfg_leaky_slope* rst_n part_ready scan_in*}]
+# The beat and settings inputs go straight into the lane's port registers,
+# whose hold padding and setup share the lane's part of the window. At
+# 1.0 GHz, with the lane keeping 251 ps, the top's side of the beat paths
+# met by 462 ps at SS on the lane's views and the lane's side by 14 ps
+# (run R024); with 40% the lane's side met by 121 ps and the top's by 0.6
+# to 63 ps. They are due at 65% of the period, the handshake, reset and
+# scan inputs at 60%. The scan inputs, idle in this mode, come from the
+# top's chain registers beside the lane.
 set beat_inputs [get_ports {beat_data* beat_node* beat_mask* cfg_leaky_slope*}]
-set_input_delay {*}$outside -max [expr {0.60 * $core_period}] $lane_inputs
-set_input_delay {*}$outside -min 0 [get_ports {rst_n part_ready scan_in*}]
+set other_inputs [get_ports {rst_n part_ready scan_in*}]
+set_input_delay {*}$outside -max [expr {0.65 * $core_period}] $beat_inputs
+set_input_delay {*}$outside -max [expr {0.60 * $core_period}] $other_inputs
+set_input_delay {*}$outside -min 0 $other_inputs
 
 # The router's and the settings' registers reach the beat and settings pins
 # no sooner than 80 ps after the lane's mean register clock in flat timing

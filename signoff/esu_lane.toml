@@ -28,9 +28,9 @@ sdc  = ["constraints/esu_lane.shift.sdc"]
 # The top drives part_ready and rst_n from registers; the beat and settings
 # inputs come through the router and go straight into input registers here.
 # Outputs leave lane registers. The budgets are shares of the core period,
-# as in constraints/esu_lane.func.sdc: 60% for every input and 63% for
-# outputs, with a minimum of 40 ps (4%) on the beat and settings inputs,
-# which flat timing holds the top to.
+# as in constraints/esu_lane.func.sdc: 65% for the beat and settings inputs,
+# with a minimum of 40 ps (4%) that flat timing holds the top to, 60% for the
+# handshake, reset and scan inputs and 63% for outputs.
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -38,6 +38,16 @@ input_pct = [4.0, 60.0]
 output_pct = [0.0, 63.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[timing.port]]
+name = "beat_*"
+modes = ["func"]
+input_pct = [4.0, 65.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_pct = [4.0, 65.0]
 
 [[timing.port]]
 name = "rst_n"
