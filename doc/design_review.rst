@@ -149,3 +149,78 @@ named by their ``+test=`` argument in ``designs/esu.json``.
      - The top's analysis draws each lane's own power at its M5 supply pins.
      - Top sign-off ``ir``, in which each lane counts with its own run's power
        (run R007: 12.6% against 2.0% with the lanes' load, open).
+
+2. Findings on the 1.0 GHz grade
+================================
+
+The plan of the 1.0 GHz grade (section 6.1 of the specification) was read
+against the requirements, release 1.1 and the locked limits before its first
+run. The budget arithmetic and the claim that the 1.0 GHz set implies every
+900 MHz constraint were recomputed and hold. The findings are numbered apart
+from those above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Two levers that the plan offered, a look-ahead loop compare and a tree
+       that meets the lanes early, were in release 1.1 already, so the
+       expected deficits had no lever left but synthesis and threshold
+       voltage.
+     - serious
+     - The first measurement decides the RTL work, and each RTL change keeps
+       every port's trace.
+     - Run R024 (worst paths by class): the lane's internal paths and loop
+       close after repair at 1.0 ns, so the lane's RTL stays. Trace
+       comparisons in CI on every commit.
+   * - S2
+     - The south inputs lose 39 ps of window, and clock skew alone recovers
+       about 10 ps, because hold at FF against the minimum of 0 takes back
+       most of what setup gains.
+     - serious
+     - The ingress occupancy takes the beat offer as a last select, the hold
+       repairs before detailed routing count the south inputs later than
+       their minimum, the routed repair pads them to a smaller margin and
+       takes back delay cells that a failing path does not need, and hold
+       padding uses the LVT and SLVT delay cells only.
+     - The south inputs' setup at SS and hold at FF in runs R024, R025 and
+       every sign-off run.
+   * - S3
+     - The late patch's failing path runs from ``cfg_threshold`` through the
+       base's hold cells and the settings compare into ``cfg_keep_whole``.
+     - serious
+     - The base registers the settings compare at the capture
+       (``u_settings.captured_word_differs``), so the apply path that the
+       patch taps starts from registers.
+     - The late ECO stage's timing and cell count, the late equivalence and
+       sign-off of ``esu_late``.
+   * - S4
+     - Lane and top margins on power overlap, since the top counts four
+       lanes at their own power.
+     - serious
+     - The lane's design target is 42.5 mW, and the top's own logic keeps
+       what 228 mW leaves after four lanes.
+     - Sign-off's power at both levels in every whole run.
+   * - S5
+     - A lane minimum input delay taken from clock-to-output alone can pass
+       the lane while flat hold fails.
+     - minor
+     - The lane's 40 ps minimum on its beat and settings inputs is half of
+       the earliest arrival that flat timing at FF with the early derate
+       shows, the router leaves' offset included.
+     - Flat timing's hold at FF on the beat paths into the lanes
+       (``make flat-timing``, in ``make own-checks``).
+   * - H1
+     - ``make handoff`` left the routed databases, the timing reports and
+       the trace results where the flow wrote them.
+     - serious
+     - ``make handoff`` gathers them for the lane and both revisions of the
+       top, with a manifest of each file's commit and run, and refuses a
+       build that lacks one.
+     - ``make handoff`` on the release build and ``make handoff-bad``.
