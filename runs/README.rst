@@ -59,6 +59,9 @@ R023   top     ded3bde     release      +15.9     0          +5.3         0     
 R023   late    ded3bde     release      +11.6     0          +5.9         0         0      69,960
 R024   lane    986f1d2     routed       +2.4 *    0          --           0         --     40,710 / 53,971
 R024   top     986f1d2     routed       +0.3 *    0          --           0         --     46,233
+R025   lane    7b63bad     routed       +37.0 *   0          +11.6 *      0         --     --
+R025   top     7b63bad     routed       -0.3 *    -0.9 *     +9.2 *       0         --     --
+R025   late    7b63bad     ECO          -0.3 *    --         +7.2 *       --        --     +103, 8 moved
 =====  ======  ==========  ===========  ========  =========  ===========  ========  =====  ==============
 
 2. Records
@@ -76,8 +79,9 @@ register bank), ``R020_first_gated_run.rst``, ``R021_clock_gating.rst``
 (the clock-gated lane), ``R022_shift_padding.rst`` (the same with the
 ring's shift padding and the late patch's setup margin) and
 ``R023_release.rst`` (release 1.1, commit ded3bde) and
-``R024_first_1ghz.rst`` (release 1.1's RTL and flow at 1.0 GHz; its slacks,
-marked with an asterisk, are the router's on its own extraction).
+``R024_first_1ghz.rst`` (release 1.1's RTL and flow at 1.0 GHz) and
+``R025_closure_1ghz.rst`` (the routed builds that closed it); their slacks,
+marked with an asterisk, are the router's on its own extraction.
 R016 is described in R014 and R015: sign-off's timing group on the top of
 commit 2bf12a2, and its logic group (equiv, structure, crossings, frozen) on
 the late top of commit 140d069. R015's figures are the layout's own timing.
