@@ -45,10 +45,16 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
-# The same shares of the period as in the functional mode
+# The same shares of the period as in the functional mode. The beat and
+# settings inputs keep their functional minimum too: in shift, scan_clk
+# reaches the router's registers and the lanes through the same trees, so
+# those pins are no earlier against the lane's mean register clock, and
+# flat timing holds the top to it in both modes.
 set lane_inputs [get_ports {beat_data* beat_node* beat_mask* cfg_leaky_slope* rst_n part_ready scan_in*}]
+set beat_inputs [get_ports {beat_data* beat_node* beat_mask* cfg_leaky_slope*}]
 set_input_delay {*}$outside -max 6000 $lane_inputs
-set_input_delay {*}$outside -min 0    $lane_inputs
+set_input_delay {*}$outside -min 0    [get_ports {rst_n part_ready scan_in*}]
+set_input_delay {*}$outside -min 40   $beat_inputs
 
 set lane_outputs [get_ports {part_valid part_tag* part_split part_data* credit_taken scan_out*}]
 set_output_delay {*}$outside -max 6300 $lane_outputs

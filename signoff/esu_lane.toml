@@ -67,10 +67,25 @@ input_pct = [0.0, 60.0]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 6.0]
+input_ns = [0.04, 6.0]
 output_ns = [0.0, 6.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "part_ready"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
 
 # --------------------------------------------------------------------------
 # Macros
