@@ -28,10 +28,10 @@ set spef $build_dir/[file rootname [file tail $output]].spef
 # paid about 2.4 times over at SS). Before each functional repair, each
 # failing south path gives up the one delay cell of its buffer chain that
 # leaves the most hold slack at FF over every register behind it, as long
-# as that stays above this floor. The floor keeps 3 ps over the functional
+# as that stays above this floor. The floor keeps 1 ps over the functional
 # margin for the shift mode, whose repair ran before. One cell goes per
 # chain and round, since the slacks are not timed again in between.
-set trim_hold_floor [expr {[dict get $eco_hold_margin func] + 3}]
+set trim_hold_floor [expr {[dict get $eco_hold_margin func] + 1}]
 
 proc pin_delay_min {input output} {
   expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise], \
@@ -86,7 +86,11 @@ proc trim_south_padding {} {
 
 lassign [split $routing_layers -] bottom_layer top_layer
 
-for {set round 1} {$round <= 3} {incr round} {
+# The functional mode takes a fourth round, in which the trim can take a
+# second cell off the chains that still fail.
+set rounds [expr {$mode eq "func" ? 4 : 3}]
+
+for {set round 1} {$round <= $rounds} {incr round} {
   extract_parasitics -ext_model_file $extraction_rules
   write_spef $spef
   global_route -start_incremental
