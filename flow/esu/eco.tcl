@@ -33,20 +33,34 @@ set spef $build_dir/[file rootname [file tail $output]].spef
 # chain and round, since the slacks are not timed again in between.
 set trim_hold_floor [expr {[dict get $eco_hold_margin func] + 1}]
 
+# Where no cell can go, the chain's RVT delay cells and buffers become
+# their SLVT twins, which have the same footprint and pins, as long as the
+# hold over every register behind each stays above the floor. A twin is
+# about a third faster at SS (a BUFx4 from 45 to 30 ps) and less so at FF,
+# where each is counted this share of its delay.
+set swap_share 0.4
+
+# South paths count as failing below this setup slack at SS, since sign-off
+# read them up to 2.8 ps below the router (R025).
+set trim_setup_below [expr {$eco_setup_margin + 5}]
+
 proc pin_delay_min {input output} {
   expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise], \
             [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}
 }
 
 proc trim_south_padding {} {
-  global trim_hold_floor eco_setup_margin
+  global trim_hold_floor trim_setup_below swap_share
   set removed {}
+  set swapped 0
   set loads {}
   set locked [dict create]
   foreach pin [get_pins -quiet {u_ingress.*/D}] {
-    if {[get_property $pin slack_max] >= $eco_setup_margin} continue
+    if {[get_property $pin slack_max] >= $trim_setup_below} continue
     set chain {}
     set best ""
+    set swap {}
+    set swap_loss 0.0
     set best_left $trim_hold_floor
     set load $pin
     while {1} {
@@ -58,19 +72,35 @@ proc trim_south_padding {} {
       lappend chain $name
       set input [get_pins -of_objects $cell -filter "direction == input"]
       if {[string match hold* $name]} {
-        set left [expr {[get_property $driver slack_min] - [pin_delay_min $input $driver]}]
+        set delay [pin_delay_min $input $driver]
+        set left [expr {[get_property $driver slack_min] - $delay}]
         if {$left >= $best_left} {
           set best $name
           set best_left $left
         }
+        set loss [expr {$swap_loss + $swap_share * $delay}]
+        if {[string match *_R [get_property $cell ref_name]] \
+            && [get_property $driver slack_min] - $loss >= $trim_hold_floor} {
+          lappend swap $name
+          set swap_loss $loss
+        }
       }
       set load $input
     }
-    if {$best eq ""} continue
+    if {$best eq "" && ![llength $swap]} continue
     set busy 0
     foreach name $chain { if {[dict exists $locked $name]} { set busy 1 } }
     if {$busy} continue
     foreach name $chain { dict set locked $name 1 }
+    if {$best eq ""} {
+      foreach name $swap {
+        set inst [[ord::get_db_block] findInst $name]
+        set master [string map {_R _SL} [[$inst getMaster] getName]]
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr swapped
+      }
+      continue
+    }
     lappend removed $best
     set output [get_pins -of_objects [get_cells $best] -filter "direction == output"]
     foreach sink [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
@@ -80,7 +110,7 @@ proc trim_south_padding {} {
     }
   }
   if {[llength $removed]} { remove_buffers {*}$removed }
-  puts "eco func: [llength $removed] delay cells taken off the south inputs' paths"
+  puts "eco func: [llength $removed] delay cells taken off the south inputs' paths, $swapped made SLVT"
   return $loads
 }
 
