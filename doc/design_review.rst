@@ -186,9 +186,10 @@ from those above.
      - serious
      - The ingress occupancy takes the beat offer as a last select, the hold
        repairs before detailed routing count the south inputs later than
-       their minimum, the routed repair pads them to a smaller margin and
-       takes back delay cells that a failing path does not need, and hold
-       padding uses the LVT and SLVT delay cells only.
+       their minimum, the routed repair pads them to a smaller margin, takes
+       back delay cells that a failing path does not need and makes the rest
+       of its RVT hold cells SLVT where hold allows, and hold padding uses
+       the LVT and SLVT delay cells only.
      - The south inputs' setup at SS and hold at FF in runs R024, R025 and
        every sign-off run.
    * - S3

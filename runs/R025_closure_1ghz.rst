@@ -28,11 +28,17 @@ Build  Change                                                                   
 8      as 6, LVT and SLVT delay cells only                                                        --         -55.6     -55.2       --
 9      offer as the occupancy's last select; one delay cell per failing chain                     --         -29.6     -27.1       102 + 5
 10     functional hold margin 10 ps, trim floor 13 ps; lane beat inputs at 65%                    +37.0      -0.3      -0.3        103 + 8
+11     fourth functional round; trim floor 11 ps                                                  --         -0.1      -0.9        --
+12     RVT hold cells of failing chains made SLVT                                                 --         +0.9      +1.7        109 + 47
+13     chains under 10 ps count as failing                                                        --         +1.0      --          116 + 48
 =====  =========================================================================================  =========  ========  ==========  ===========
 
-Commit f632b03 holds the outlines and pins, and 7b63bad every change that
-stayed. Builds 2 and 7 were taken back. The ECO of build 4 ran on the base
-before the registered settings compare. A dash marks a figure that the
+Commit f632b03 holds the outlines and pins, and e5623d1 every change that
+stayed. Sign-off's timing (``signoff run signoff/esu.toml --only timing``)
+read the top of build 10 at -3.1 ps at SS on 25 south endpoints, that of
+build 12 at -0.011 ps on one, and that of build 13 without a miss. Builds 2
+and 7 were taken back. The ECO of build 4 ran on the base before the
+registered settings compare. A dash marks a figure that the
 build did not change or that was not read. The ECO column gives cells added
 and moved, against the limit of 300.
 
@@ -55,11 +61,12 @@ register, less its setup and the uncertainty. Three things take it.
   the shared part, and padding added earlier on the other entry's own
   branch was left with +24 to +42 ps of hold at FF (builds 5 and 6).
 
-What closed the class is padding nearer the need: the repairs before
-detailed routing count the south inputs 40 ps late, the routed repair pads
-to 10 ps and takes back one delay cell per failing chain and round while
-every register behind it keeps 13 ps, and the occupancy takes the offer as
-the last select. The south inputs' setup varied by about 30 ps from build to
+What closed the class is padding nearer the need and cheaper at SS: the
+repairs before detailed routing count the south inputs 40 ps late, the
+routed repair pads to 10 ps, takes back one delay cell per failing chain and
+round while every register behind it keeps 11 ps, and turns the chain's
+other RVT hold cells into their SLVT twins where hold allows, and the
+occupancy takes the offer as the last select. The south inputs' setup varied by about 30 ps from build to
 build with the tree, which is why a result is judged on the routed layout.
 
 Late change
@@ -67,8 +74,8 @@ Late change
 
 The ECO stage's count follows the base's slack: on a base that misses the
 south inputs, its setup repair takes up the base's own paths (build 6: 1,593
-cells added). On a base within a ps of zero it added 95 to 103 cells and
-moved 4 to 8. The registered settings compare (finding S3) takes the
+cells added). On a base within a ps of zero it added 95 to 116 cells and
+moved 4 to 48. The registered settings compare (finding S3) takes the
 settings apply path out of the patch's worst paths.
 
 Other classes of build 10

@@ -59,9 +59,9 @@ R023   top     ded3bde     release      +15.9     0          +5.3         0     
 R023   late    ded3bde     release      +11.6     0          +5.9         0         0      69,960
 R024   lane    986f1d2     routed       +2.4 *    0          --           0         --     40,710 / 53,971
 R024   top     986f1d2     routed       +0.3 *    0          --           0         --     46,233
-R025   lane    7b63bad     routed       +37.0 *   0          +11.6 *      0         --     --
-R025   top     7b63bad     routed       -0.3 *    -0.9 *     +9.2 *       0         --     --
-R025   late    7b63bad     ECO          -0.3 *    --         +7.2 *       --        --     +103, 8 moved
+R025   lane    e5623d1     routed       +37.0 *   0          +11.6 *      0         --     --
+R025   top     e5623d1     routed       +1.0 *    0          +9.5 *       0         --     --
+R025   late    e5623d1     ECO          +0.2 *    --         +6.8 *       --        --     +116, 48 moved
 =====  ======  ==========  ===========  ========  =========  ===========  ========  =====  ==============
 
 2. Records
