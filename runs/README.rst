@@ -62,6 +62,8 @@ R024   top     986f1d2     routed       +0.3 *    0          --           0     
 R025   lane    e5623d1     routed       +37.0 *   0          +11.6 *      0         --     --
 R025   top     e5623d1     routed       +1.0 *    0          +9.5 *       0         --     --
 R025   late    e5623d1     ECO          +0.2 *    --         +6.8 *       --        --     +116, 48 moved
+R026   lane    e5623d1     sign-off     +35.7     0          +11.3        0         0      52,017
+R026   top     e5623d1     sign-off     +2.8      0          +3.0         0         0      74,394
 =====  ======  ==========  ===========  ========  =========  ===========  ========  =====  ==============
 
 2. Records
@@ -80,8 +82,10 @@ register bank), ``R020_first_gated_run.rst``, ``R021_clock_gating.rst``
 ring's shift padding and the late patch's setup margin) and
 ``R023_release.rst`` (release 1.1, commit ded3bde) and
 ``R024_first_1ghz.rst`` (release 1.1's RTL and flow at 1.0 GHz) and
-``R025_closure_1ghz.rst`` (the routed builds that closed it); their slacks,
-marked with an asterisk, are the router's on its own extraction.
+``R025_closure_1ghz.rst`` (the routed builds that closed it), whose slacks,
+marked with an asterisk, are the router's on its own extraction, and
+``R026_record_1ghz.rst`` (sign-off of the 1.0 GHz build with ``--record``:
+lane PASS, top FAIL on IR drop).
 R016 is described in R014 and R015: sign-off's timing group on the top of
 commit 2bf12a2, and its logic group (equiv, structure, crossings, frozen) on
 the late top of commit 140d069. R015's figures are the layout's own timing.

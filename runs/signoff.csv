@@ -1,33 +1,33 @@
 name,figure,value
-esu,bench_edges_per_cycle,3.9982
+esu,bench_edges_per_cycle,3.9983
 esu,bench_unsplit_latency_cycles,19
-esu,cell_area_um2,9868.87
+esu,cell_area_um2,10567.8
 esu,core_area_um2,171954
 esu,die_area_um2,175777
-esu,excepted_endpoints,398
+esu,excepted_endpoints,401
 esu,exceptions,17
-esu,hold_slack_ns,0.005257
-esu,max_delays_ns,16.111
-esu,period_ns,1.111
-esu,power_mw,207.878
-esu,setup_slack_ns,0.01594
-esu,synth_cells,46175
-esu,timed_endpoints,49374
-esu,wire_length_um,1.17916e+06
-esu_lane,bench_edges_per_cycle,3.9982
+esu,hold_slack_ns,0.003
+esu,max_delays_ns,16
+esu,period_ns,1
+esu,power_mw,226.51
+esu,setup_slack_ns,0.00275
+esu,synth_cells,46167
+esu,timed_endpoints,49378
+esu,wire_length_um,1.18959e+06
+esu_lane,bench_edges_per_cycle,3.9983
 esu_lane,bench_unsplit_latency_cycles,19
-esu_lane,cell_area_um2,7759.21
+esu_lane,cell_area_um2,7736.44
 esu_lane,core_area_um2,18261.6
 esu_lane,die_area_um2,19473.5
 esu_lane,excepted_endpoints,0
 esu_lane,exceptions,2
-esu_lane,hold_slack_ns,0.004535
-esu_lane,period_ns,1.111
-esu_lane,power_mw,39.1077
-esu_lane,setup_slack_ns,0.004724
-esu_lane,synth_cells,39994
+esu_lane,hold_slack_ns,0.011304
+esu_lane,period_ns,1
+esu_lane,power_mw,42.0108
+esu_lane,setup_slack_ns,0.035693
+esu_lane,synth_cells,40707
 esu_lane,timed_endpoints,35036
-esu_lane,wire_length_um,345498
+esu_lane,wire_length_um,366336
 esu_late,bench_edges_per_cycle,3.9982
 esu_late,bench_unsplit_latency_cycles,19
 esu_late,cell_area_um2,9878.99
