@@ -114,6 +114,33 @@ proc trim_south_padding {} {
   return $loads
 }
 
+# Hold repair pads a net that a register input shares with other branches,
+# or leaves it, where one of those branches has little setup slack (RSZ-0064):
+# on the first layout with the half-pitch M6 straps, the functional repair
+# left u_ingress.edge_ready_q at +1.8 ps of hold at FF with 51 ps of setup
+# at SS, since its input edge_valid also feeds the south paths that close
+# within 5 ps. Each register input that still lies under the hold margin
+# and keeps this much setup slack gets a delay cell of its own ahead of the
+# pin, which no other path passes. The cell takes 17 to 27 ps at SS and 10
+# to 15 ps at FF on such a pin, so the register keeps at least 30 ps of
+# setup slack before it.
+set hold_pad_cell HB1xp67_ASAP7_75t_L
+set hold_pad_setup_keep 30
+
+proc pad_missed_hold {margin setup_keep} {
+  global hold_pad_cell
+  set padded 0
+  foreach pin [all_registers -data_pins] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match *DFF* $ref] && ![string match SDF* $ref]} continue
+    if {[get_property $pin slack_min] >= $margin} continue
+    if {[get_property $pin slack_max] < $setup_keep} continue
+    insert_buffer -buffer_cell $hold_pad_cell -load_pins $pin -buffer_name hold_pad -net_name hold_pad_net
+    incr padded
+  }
+  return $padded
+}
+
 lassign [split $routing_layers -] bottom_layer top_layer
 
 # The functional mode takes a fourth round, in which the trim can take a
@@ -139,7 +166,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set setup [worst_slack -corner $corner -max]
     set hold  [worst_slack -corner $corner -min]
     puts [format "eco %s round %d %s: setup %.1f ps, hold %.1f ps" $mode $round $corner $setup $hold]
-    if {$hold < 0 || ($mode eq "func" && $corner eq "slow" && $setup < $eco_setup_margin)} { set clean 0 }
+    if {$hold < [dict get $eco_hold_done $mode] || ($mode eq "func" && $corner eq "slow" && $setup < $eco_setup_margin)} { set clean 0 }
   }
 
   # Case analysis holds scan_enable in both modes and hides its tree from
@@ -172,6 +199,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$mode eq "shift"} { derate_ring_clock_branch $ring_shift_early_derate }
   set_max_transition $default_max_slew [current_design]
   repair_timing -hold -hold_margin [dict get $eco_hold_margin $mode] -setup_margin $eco_hold_setup_margin {*}[missed_hold_options] -max_utilization 70
+  if {$mode eq "func"} {
+    puts "eco func: [pad_missed_hold [dict get $eco_hold_margin func] $hold_pad_setup_keep] register inputs padded alone"
+  }
   if {$mode eq "func"} { repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 70 }
   pad_lane_choice
   detailed_placement

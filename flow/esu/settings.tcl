@@ -114,6 +114,13 @@ set hold_setup_margin     40
 set eco_hold_setup_margin 10
 set eco_hold_margin     [dict create func 10 shift 5]
 
+# A routed repair ends once hold stands this far past zero at both corners.
+# Sign-off read the worst functional hold at FF, on the south inputs, 5 ps
+# below the router on the same layout (R026: +5.2 against +10.2 ps), and a
+# functional round that ended at +1.8 ps on the router, on the ingress
+# registers, would have missed it.
+set eco_hold_done       [dict create func 6 shift 0]
+
 # In shift, scan_clk reaches the ring registers through the ring clock mux
 # and the buffers ahead of it, about 100 ps before the core registers' tree
 # ends, so the ring registers' paths into the core and out of the ring

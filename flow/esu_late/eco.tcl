@@ -334,7 +334,23 @@ puts "eco: [llength $removed] cells left without loads removed"
 
 # Each patch cell starts at the median of the cells that drive its inputs
 # and of the loads of its outputs, so that the wide nets it taps (degree,
-# threshold, the split) do not pull it away from its own logic.
+# threshold, the split) do not pull it away from its own logic. The
+# threshold registers sit by the lanes that they set, up to 300 um west of
+# the balancer, and four of the compare's gates read two threshold bits
+# each: counted in, they drew those gates west, and the path from the
+# degree registers crossed the die there and back (on the base with the
+# half-pitch M6 straps: -1028 ps before repair, which the repair could not
+# take back). The drivers named here are left out of a cell's median while
+# it has other connections, so that each threshold bit crosses once.
+set far_drivers {u_settings.cfg_threshold*}
+
+proc is_far_driver {inst} {
+  global far_drivers
+  foreach pattern $far_drivers {
+    if {[string match $pattern [$inst getName]]} { return 1 }
+  }
+  return 0
+}
 proc median {values} {
   set sorted [lsort -integer $values]
   lindex $sorted [expr {[llength $sorted] / 2}]
@@ -344,6 +360,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $new_cells {
     set xs {}
     set ys {}
+    set near_xs {}
+    set near_ys {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
@@ -357,14 +375,22 @@ for {set pass 0} {$pass < 4} {incr pass} {
         lassign [location_of [$other getInst]] x y
         lappend xs $x
         lappend ys $y
+        if {![is_far_driver [$other getInst]]} {
+          lappend near_xs $x
+          lappend near_ys $y
+        }
       }
       if {![$iterm isOutputSignal] && [net_driver $net] eq "" && [llength [$net getBTerms]]} {
         set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
         lappend xs [$box xMin]
         lappend ys [$box yMin]
+        lappend near_xs [$box xMin]
+        lappend near_ys [$box yMin]
       }
     }
-    if {[llength $xs]} {
+    if {[llength $near_xs]} {
+      $inst setLocation [median $near_xs] [median $near_ys]
+    } elseif {[llength $xs]} {
       $inst setLocation [median $xs] [median $ys]
     }
     $inst setPlacementStatus PLACED
@@ -437,11 +463,15 @@ set spef $late_dir/eco.spef
 # on a base whose fast corner ended at 6.9 ps.
 set hold_margin_late ""
 
-# The patch's path into cfg_keep_whole ends within a few ps of zero at the
-# slow corner, and flat timing read it 14 ps below the router's own
-# extraction (-6.3 against +8.1 ps on a rebuilt base), so its repair aims
-# this far past zero, and a fourth round checks the third one's repair.
-set setup_margin_late 15
+# The patch's path into cfg_keep_whole ended within a few ps of zero at the
+# slow corner at 900 MHz, and flat timing read it 14 ps below the router's
+# own extraction (-6.3 against +8.1 ps on a rebuilt base); the repair then
+# aimed 15 ps past zero. At 1.0 GHz that path has some 50 ps, and a margin
+# of 15 ps on every path sized up about 400 of the base's cells in the
+# south band, where the base ends at +5 ps, and legalizing them moved 470
+# cells. The repair now aims at the base's own routed margin, and a fourth
+# round checks the third one's repair.
+set setup_margin_late $eco_setup_margin
 
 for {set round 1} {$round <= 4} {incr round} {
   extract_parasitics -ext_model_file $extraction_rules
@@ -462,7 +492,7 @@ for {set round 1} {$round <= 4} {incr round} {
       set hold_margin_late [expr {max(0.0, min($hold_margin_late, $hold))}]
     }
   }
-  if {$round == 1} { puts [format "eco: hold margin %.1f ps" $hold_margin_late] }
+  if {$round == 1} { puts [format "eco: hold margin %.1f ps, setup margin %.1f ps" $hold_margin_late $setup_margin_late] }
   unset_case_analysis [get_ports $scan_enable_port]
   with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
   set limit_misses [regexp -all {VIOLATED} $limits]
