@@ -26,19 +26,21 @@ set spef $build_dir/[file rootname [file tail $output]].spef
 # after routing leave its delay cells with far more hold slack at FF than
 # the paths need (R025: +24 to +42 ps on failing entries, each ps of it
 # paid about 2.4 times over at SS). Before each functional repair, each
-# failing south path gives up the one delay cell of its buffer chain that
+# failing south path gives up the one delay cell on its longest path that
 # leaves the most hold slack at FF over every register behind it, as long
 # as that stays above this floor. The floor keeps 1 ps over the functional
 # margin for the shift mode, whose repair ran before. One cell goes per
-# chain and round, since the slacks are not timed again in between.
+# path and round, since the slacks are not timed again in between.
 set trim_hold_floor [expr {[dict get $eco_hold_margin func] + 1}]
 
-# Where no cell can go, the chain's RVT delay cells and buffers become
-# their SLVT twins, which have the same footprint and pins, as long as the
-# hold over every register behind each stays above the floor. A twin is
-# about a third faster at SS (a BUFx4 from 45 to 30 ps) and less so at FF,
-# where each is counted this share of its delay.
-set swap_share 0.4
+# Where no cell can go, every RVT delay cell and buffer on the failing
+# path becomes its SLVT twin, which has the same footprint and pins, and
+# the hold repair that follows pads the path again with LVT and SLVT cells
+# alone. An RVT buffer gives 2.4 ps at SS for each ps of hold at FF, an
+# SLVT one 1.7 (HB1xp67: 14.6 against 8.8 ps), so the same hold costs the
+# path about 30% less setup. On the first base that holds the late change's
+# net, the south beat paths ended at -10.7 ps on the router with RVT
+# padding held at the floor, and above +5 ps with it.
 
 # South paths count as failing below this setup slack at SS, since sign-off
 # read them up to 2.8 ps below the router (R025).
@@ -50,7 +52,7 @@ proc pin_delay_min {input output} {
 }
 
 proc trim_south_padding {} {
-  global trim_hold_floor trim_setup_below swap_share
+  global trim_hold_floor trim_setup_below
   set removed {}
   set swapped 0
   set loads {}
@@ -60,14 +62,19 @@ proc trim_south_padding {} {
     set chain {}
     set best ""
     set swap {}
-    set swap_loss 0.0
     set best_left $trim_hold_floor
-    set load $pin
-    while {1} {
-      set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"]
-      if {$driver eq ""} break
+    # The delay cells on the path's longest branch, from the register back
+    # to the port, past any logic between them
+    set drivers {}
+    foreach point [get_property [find_timing_paths -to $pin -path_delay max] points] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin direction] eq "output" && ![catch {get_cells -of_objects $point_pin} cell] && $cell ne ""} {
+        lappend drivers $point_pin
+      }
+    }
+    foreach driver [lreverse $drivers] {
       set cell [get_cells -of_objects $driver]
-      if {![string match *BUF* [get_property $cell ref_name]] && ![string match HB* [get_property $cell ref_name]]} break
+      if {![string match *BUF* [get_property $cell ref_name]] && ![string match HB* [get_property $cell ref_name]]} continue
       set name [get_name $cell]
       lappend chain $name
       set input [get_pins -of_objects $cell -filter "direction == input"]
@@ -78,14 +85,8 @@ proc trim_south_padding {} {
           set best $name
           set best_left $left
         }
-        set loss [expr {$swap_loss + $swap_share * $delay}]
-        if {[string match *_R [get_property $cell ref_name]] \
-            && [get_property $driver slack_min] - $loss >= $trim_hold_floor} {
-          lappend swap $name
-          set swap_loss $loss
-        }
+        if {[string match *_R [get_property $cell ref_name]]} { lappend swap $name }
       }
-      set load $input
     }
     if {$best eq "" && ![llength $swap]} continue
     set busy 0
@@ -141,6 +142,41 @@ proc pad_missed_hold {margin setup_keep} {
   return $padded
 }
 
+# A south control register, such as u_ingress.entry_valid[1], meets hold
+# through the delay cells on its port's trunk, and its longest path runs
+# through the same cells and then through several gates. Where its hold
+# path leaves the longest one, at a gate's input, that input gets a delay
+# cell of its own if the paths through it keep the setup slack, so that
+# the register no longer holds the trunk's cells for hold.
+proc pad_short_branches {setup_keep} {
+  global trim_setup_below hold_pad_cell
+  set padded [dict create]
+  foreach pin [get_pins -quiet {u_ingress.*/D}] {
+    if {[get_property $pin slack_max] >= $trim_setup_below} continue
+    set short {}
+    set long {}
+    foreach point [get_property [find_timing_paths -to $pin -path_delay min] points] { lappend short [get_property $point pin] }
+    foreach point [get_property [find_timing_paths -to $pin -path_delay max] points] { lappend long [get_property $point pin] }
+    set short [lreverse $short]
+    set long [lreverse $long]
+    set branch ""
+    for {set i 0} {$i < min([llength $short], [llength $long])} {incr i} {
+      if {[get_full_name [lindex $short $i]] ne [get_full_name [lindex $long $i]]} {
+        set branch [lindex $short $i]
+        break
+      }
+    }
+    if {$branch eq "" || [get_property $branch direction] ne "input"} continue
+    if {[catch {get_cells -of_objects $branch} cell] || $cell eq ""} continue
+    set name [get_full_name $branch]
+    if {[dict exists $padded $name]} continue
+    if {[get_property $branch slack_max] < $setup_keep} continue
+    insert_buffer -buffer_cell $hold_pad_cell -load_pins $branch -buffer_name hold_branch -net_name hold_branch_net
+    dict set padded $name 1
+  }
+  return [dict size $padded]
+}
+
 lassign [split $routing_layers -] bottom_layer top_layer
 
 # The functional mode takes a fourth round, in which the trim can take a
@@ -192,13 +228,20 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   set trimmed_loads {}
-  if {$mode eq "func"} { set trimmed_loads [trim_south_padding] }
+  if {$mode eq "func"} {
+    set trimmed_loads [trim_south_padding]
+    puts "eco func: [pad_short_branches $hold_pad_setup_keep] short branches of failing south paths padded"
+  }
 
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   read_tree_constraints $sdc
   if {$mode eq "shift"} { derate_ring_clock_branch $ring_shift_early_derate }
   set_max_transition $default_max_slew [current_design]
+  # The functional hold repair pads with LVT and SLVT cells (see the
+  # SLVT twins above).
+  if {$mode eq "func"} { set_dont_use {BUF*_ASAP7_75t_R} }
   repair_timing -hold -hold_margin [dict get $eco_hold_margin $mode] -setup_margin $eco_hold_setup_margin {*}[missed_hold_options] -max_utilization 70
+  if {$mode eq "func"} { unset_dont_use {BUF*_ASAP7_75t_R} }
   if {$mode eq "func"} {
     puts "eco func: [pad_missed_hold [dict get $eco_hold_margin func] $hold_pad_setup_keep] register inputs padded alone"
   }

@@ -12,6 +12,9 @@ set_routing_layers -signal $routing_layers -clock $routing_layers
 # SLVT is held back for timing repair after the clock tree.
 set_dont_use [concat $dont_use_cells $slvt_cells]
 
+# Timing-driven placement buffers nets too.
+hold_late_takeovers
+
 # --------------------------------------------------------------------------
 # Global placement
 # --------------------------------------------------------------------------

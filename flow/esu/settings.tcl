@@ -82,6 +82,14 @@ set ingress_cells       u_ingress.*
 set choice_cells        u_balancer.u_lane_choice/*
 set choice_padding      1
 
+# The late change takes over every load of the net on the split register's
+# D pin (flow/esu_late/change.tcl). A repair that rebuilt a cone through
+# that net from the split's own inputs left a load that the change cannot
+# find: on the 1.0 GHz base of R026 the first repair did so, and the late
+# layout was not equivalent to the late RTL. The net is held from the
+# first repair on, so that every user of the split stays on it.
+set late_takeover_registers {u_balancer.asg_split$_DFF_P_}
+
 # --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------
@@ -194,6 +202,25 @@ proc lane_choice_cells {} {
     if {[string match $choice_cells [$inst getName]]} { lappend found $inst }
   }
   return $found
+}
+
+proc hold_late_takeovers {} {
+  global late_takeover_registers
+  foreach name $late_takeover_registers {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { error "no register $name for the late change" }
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} { error "$name has no net on D" }
+    # The net and any buffers' nets behind it, up to the logic that drives it
+    while {1} {
+      $net setDoNotTouch 1
+      puts "late change: net [$net getName] behind $name/D held"
+      set driver ""
+      foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+      if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+    }
+  }
 }
 
 proc pad_lane_choice {} {

@@ -18,6 +18,15 @@ source $patch_file
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# The base holds the nets that the change takes over against repair
+# (hold_late_takeovers); the change releases them.
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] && ![$net isSpecial]} {
+    $net setDoNotTouch 0
+    puts "eco: net [$net getName] released"
+  }
+}
+
 # --------------------------------------------------------------------------
 # Helpers
 # --------------------------------------------------------------------------
