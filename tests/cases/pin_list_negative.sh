@@ -91,7 +91,7 @@ expect_fail broken_list "$case_dir/sound.def" "$build/broken.txt" 'cannot read t
 if [ -n "$routed" ]; then
   awk '/^END PINS/ { print; print "END DESIGN"; exit }
        $2 == "scan_out[10]" { pin = 1 }
-       pin && $1 == "+" && $2 == "PLACED" { $4 = $4 + 384; pin = 0 }
+       pin && $1 == "+" && ($2 == "PLACED" || $2 == "FIXED") { $4 = $4 + 384; pin = 0 }
        { print }' "$routed" > "$build/routed_moved.def"
   expect_fail routed_moved "$build/routed_moved.def" flow/esu/pins_release_1_1.txt \
     'differs: pin scan_out[10]: moved from (284.508, 0.042) to (284.892, 0.042)' \
