@@ -187,18 +187,21 @@ from those above.
      - The ingress occupancy takes the beat offer as a last select, the hold
        repairs before detailed routing count the south inputs later than
        their minimum, the routed repair pads them to a smaller margin, takes
-       back delay cells that a failing path does not need and makes the rest
-       of its RVT hold cells SLVT where hold allows, and hold padding uses
-       the LVT and SLVT delay cells only.
-     - The south inputs' setup at SS and hold at FF in runs R024, R025 and
-       every sign-off run.
+       back delay cells that a failing path does not need, makes every RVT
+       hold cell on a failing path SLVT and pads it again with LVT and SLVT
+       cells only, and gives a failing control register's short branch a
+       delay cell of its own.
+     - The south inputs' setup at SS and hold at FF in runs R024, R025,
+       R027 and every sign-off run.
    * - S3
      - The late patch's failing path runs from ``cfg_threshold`` through the
        base's hold cells and the settings compare into ``cfg_keep_whole``.
      - serious
      - The base registers the settings compare at the capture
        (``u_settings.captured_word_differs``), so the apply path that the
-       patch taps starts from registers.
+       patch taps starts from registers. The base holds the net on the
+       split register's D pin against repair, so that every user of the
+       split stays on the net that the patch takes over (R027).
      - The late ECO stage's timing and cell count, the late equivalence and
        sign-off of ``esu_late``.
    * - S4

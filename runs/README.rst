@@ -64,6 +64,10 @@ R025   top     e5623d1     routed       +1.0 *    0          +9.5 *       0     
 R025   late    e5623d1     ECO          +0.2 *    --         +6.8 *       --        --     +116, 48 moved
 R026   lane    e5623d1     sign-off     +35.7     0          +11.3        0         0      52,017
 R026   top     e5623d1     sign-off     +2.8      0          +3.0         0         0      74,394
+R027   top     4980e91     timing       +0.5      --         +1.0         --        --     --
+R027   top     c4460a5     routed       +0.4 *    0          +6.8 *       0         --     --
+R027   top     c4460a5     timing       +0.1      --         +2.5         --        --     --
+R027   late    c4460a5     ECO          +0.2 *    --         +7.0 *       --        --     +95, 0 moved
 =====  ======  ==========  ===========  ========  =========  ===========  ========  =====  ==============
 
 2. Records
@@ -85,7 +89,9 @@ ring's shift padding and the late patch's setup margin) and
 ``R025_closure_1ghz.rst`` (the routed builds that closed it), whose slacks,
 marked with an asterisk, are the router's on its own extraction, and
 ``R026_record_1ghz.rst`` (sign-off of the 1.0 GHz build with ``--record``:
-lane PASS, top FAIL on IR drop).
+lane PASS, top FAIL on IR drop) and ``R027_grid_late_1ghz.rst`` (the top's
+second M6 straps, the late revision's equivalence and the south inputs on
+the rebuilt bases; its "timing" rows are sign-off's ``--only slack``).
 R016 is described in R014 and R015: sign-off's timing group on the top of
 commit 2bf12a2, and its logic group (equiv, structure, crossings, frozen) on
 the late top of commit 140d069. R015's figures are the layout's own timing.
