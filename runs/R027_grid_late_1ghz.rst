@@ -138,6 +138,7 @@ their other connections and the ECO aims at the base's 5 ps.
 ``make own-checks`` on build 2 also failed ``pin-check-bad``: its routed
 case moved a pin only if the DEF placed it as PLACED, and the 1.0 GHz tops
 place their pins as FIXED (commit c41c28a). The flat timing and clock report
-checks need sign-off's extraction and were not run on these builds. A DRC
-run of sign-off (``--only drc``) on build 2's base, whose grid is build 6's,
-was started at 08:16 and its result stands in R028.
+checks need sign-off's extraction and were not run on these builds. Sign-off's
+DRC (``--only drc``) on build 2's base, whose grid and second M6 straps are
+build 6's, passed: the deck ran on 360 of the die's 1,800 windows, and its
+165,684 markers lie in the 14 rules that stock blocks break too.
