@@ -41,7 +41,11 @@ expect_failure() {
 patched_sdc() {
   mkdir -p "$build/$1/constraints"
   cp constraints/esu.func.sdc "$build/$1/constraints/"
-  patch -s -d "$build/$1" -p1 < "$2"
+  # A case that no longer applies to the constraints cannot run, and fails.
+  patch -s -d "$build/$1" -p1 < "$2" >&2 || {
+    echo "$(basename "$0" .sh): FAIL: $2 does not apply to constraints/esu.func.sdc" >&2
+    return 1
+  }
   echo "$build/$1/constraints/esu.func.sdc"
 }
 

@@ -38,7 +38,11 @@ expect_failure() {
 patched_sdc() {
   mkdir -p "$build/$1/constraints"
   cp constraints/esu.func.sdc "$build/$1/constraints/"
-  patch -s -d "$build/$1" -p1 < "$2"
+  # A case that no longer applies to the constraints cannot run, and fails.
+  patch -s -d "$build/$1" -p1 < "$2" >&2 || {
+    echo "$(basename "$0" .sh): FAIL: $2 does not apply to constraints/esu.func.sdc" >&2
+    return 1
+  }
   echo "$build/$1/constraints/esu.func.sdc"
 }
 
@@ -50,7 +54,7 @@ with_sdc() {
 sdc=$(patched_sdc short_clock tests/cases/flat_timing_short_clock.patch)
 expect_failure short_clock 'func +registers setup_slack +-[0-9]+\.[0-9].*FAIL' "$(with_sdc "$sdc")"
 
-# South edge input budget of 1000 ps instead of 722 ps
+# South edge input budget of one period instead of 65% of it
 sdc=$(patched_sdc port_budget tests/cases/flat_timing_port_budget.patch)
 expect_failure port_budget 'func +ports +setup_slack +-[0-9]{3,}\.[0-9].*FAIL' "$(with_sdc "$sdc")"
 
