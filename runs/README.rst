@@ -68,6 +68,9 @@ R027   top     4980e91     timing       +0.5      --         +1.0         --    
 R027   top     c4460a5     routed       +0.4 *    0          +6.8 *       0         --     --
 R027   top     c4460a5     timing       +0.1      --         +2.5         --        --     --
 R027   late    c4460a5     ECO          +0.2 *    --         +7.0 *       --        --     +95, 0 moved
+R028   lane    20a04d8     sign-off     +35.7     0          +11.3        0         0      52,017
+R028   top     20a04d8     record       +0.1      0          +2.5         0         --     74,763
+R028   late    20a04d8     record       +1.2      0          +3.9         0         --     +95, 0 moved
 =====  ======  ==========  ===========  ========  =========  ===========  ========  =====  ==============
 
 2. Records
@@ -91,7 +94,10 @@ marked with an asterisk, are the router's on its own extraction, and
 ``R026_record_1ghz.rst`` (sign-off of the 1.0 GHz build with ``--record``:
 lane PASS, top FAIL on IR drop) and ``R027_grid_late_1ghz.rst`` (the top's
 second M6 straps, the late revision's equivalence and the south inputs on
-the rebuilt bases; its "timing" rows are sign-off's ``--only slack``).
+the rebuilt bases; its "timing" rows are sign-off's ``--only slack``) and
+``R028_record_1ghz.rst`` (the record of the 1.0 GHz build ahead of release
+1.2: the lane's whole sign-off, and the tops' figures from sign-off runs of
+the recorded checks, marked "record").
 R016 is described in R014 and R015: sign-off's timing group on the top of
 commit 2bf12a2, and its logic group (equiv, structure, crossings, frozen) on
 the late top of commit 140d069. R015's figures are the layout's own timing.

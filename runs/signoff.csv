@@ -1,19 +1,19 @@
 name,figure,value
 esu,bench_edges_per_cycle,3.9983
 esu,bench_unsplit_latency_cycles,19
-esu,cell_area_um2,10567.8
+esu,cell_area_um2,10357.4
 esu,core_area_um2,171954
 esu,die_area_um2,175777
-esu,excepted_endpoints,401
+esu,excepted_endpoints,381
 esu,exceptions,17
-esu,hold_slack_ns,0.003
+esu,hold_slack_ns,0.002484
 esu,max_delays_ns,16
 esu,period_ns,1
-esu,power_mw,226.51
-esu,setup_slack_ns,0.00275
+esu,power_mw,225.44
+esu,setup_slack_ns,6.3e-05
 esu,synth_cells,46167
 esu,timed_endpoints,49378
-esu,wire_length_um,1.18959e+06
+esu,wire_length_um,1.19565e+06
 esu_lane,bench_edges_per_cycle,3.9983
 esu_lane,bench_unsplit_latency_cycles,19
 esu_lane,cell_area_um2,7736.44
@@ -28,19 +28,19 @@ esu_lane,setup_slack_ns,0.035693
 esu_lane,synth_cells,40707
 esu_lane,timed_endpoints,35036
 esu_lane,wire_length_um,366336
-esu_late,bench_edges_per_cycle,3.9982
+esu_late,bench_edges_per_cycle,3.9983
 esu_late,bench_unsplit_latency_cycles,19
-esu_late,cell_area_um2,9878.99
+esu_late,cell_area_um2,10367.1
 esu_late,core_area_um2,171954
 esu_late,die_area_um2,175777
-esu_late,eco_cells,98
-esu_late,excepted_endpoints,403
+esu_late,eco_cells,95
+esu_late,excepted_endpoints,386
 esu_late,exceptions,17
-esu_late,hold_slack_ns,0.005856
-esu_late,max_delays_ns,16.111
-esu_late,period_ns,1.111
-esu_late,power_mw,207.898
-esu_late,setup_slack_ns,0.011617
-esu_late,synth_cells,45819
-esu_late,timed_endpoints,49398
-esu_late,wire_length_um,1.18305e+06
+esu_late,hold_slack_ns,0.003935
+esu_late,max_delays_ns,16
+esu_late,period_ns,1
+esu_late,power_mw,225.47
+esu_late,setup_slack_ns,0.001165
+esu_late,synth_cells,45830
+esu_late,timed_endpoints,49402
+esu_late,wire_length_um,1.19964e+06
