@@ -215,9 +215,11 @@ from those above.
      - A lane minimum input delay taken from clock-to-output alone can pass
        the lane while flat hold fails.
      - minor
-     - The lane's 40 ps minimum on its beat and settings inputs is half of
+     - The lane's 40 ps minimum on its beat and settings inputs lies below
        the earliest arrival that flat timing at FF with the early derate
-       shows, the router leaves' offset included.
+       shows, the router leaves' offset included: half of it on release
+       1.1's layout, 46% of 86.8 ps in run R026 and 57% of 70.3 ps in run
+       R028 (``scripts/beat_minimum.tcl``).
      - Flat timing's hold at FF on the beat paths into the lanes
        (``make flat-timing``, in ``make own-checks``).
    * - H1
