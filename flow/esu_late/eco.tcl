@@ -123,7 +123,8 @@ proc touch {net} {
 # --------------------------------------------------------------------------
 
 # Each new register is a scan flop, placed by the registers it reads and
-# feeds and clocked from the leaf of the nearest register of its domain.
+# feeds, chained after the nearest register of its domain and clocked from
+# the nearest leaf buffer with that register's clock root.
 set new_flops [dict create]
 foreach entry $late_registers {
   lassign $entry name domain near
@@ -285,11 +286,54 @@ proc next_link {flop} {
   return ""
 }
 
+# The net at the top of a clock's buffer chain: the tree's root, a clock
+# gate's output or a clock mux's, so that two leaves with the same root
+# carry the same clock, gated alike.
+proc clock_root {net} {
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq ""} { return $net }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return $net }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return $net }
+    set net [$input getNet]
+  }
+}
+
+# The clock leaf of a new register: the leaf buffer's net nearest to it
+# among the registers whose clock has the chain neighbour's root. The chain
+# neighbour of a register placed by loads in another unit can lie far away,
+# and its leaf then drives a long wire (122 ps of clock slew at TT, against
+# 60, on the 1.0 GHz base).
+proc nearest_leaf {flop neighbour} {
+  set root [clock_root [pin_net $neighbour CLK]]
+  set best [pin_net $neighbour CLK]
+  lassign [location_of $flop] x y
+  set best_distance 1e18
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {$inst eq $flop || ![is_register $inst] || [string match eco_* [$inst getName]]} continue
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL"} continue
+    set driver [net_driver $clock]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [[$driver getInst] getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance >= $best_distance} continue
+    if {[clock_root $clock] ne $root} continue
+    set best $clock
+    set best_distance $distance
+  }
+  return $best
+}
+
 set scan_enable_net ""
 dict for {name flop} $new_flops {
   set domain [lindex [lsearch -exact -index 0 -inline $late_registers $name] 1]
   set neighbour [nearest_register $flop $domain]
-  [$flop findITerm CLK] connect [pin_net $neighbour CLK]
+  set leaf [nearest_leaf $flop $neighbour]
+  [$flop findITerm CLK] connect $leaf
+  touch $leaf
   [$flop findITerm SE] connect [pin_net $neighbour SE]
   set link [next_link $neighbour]
   if {$link eq ""} { error "eco: [$neighbour getName] has no chain link behind it" }
@@ -300,7 +344,7 @@ dict for {name flop} $new_flops {
   touch $link_net
   touch [pin_net $flop QN]
   touch [pin_net $neighbour CLK]
-  puts [format "eco: %s clocked and chained after %s, before %s" $name [$neighbour getName] [[$link getInst] getName]]
+  puts [format "eco: %s clocked from %s, chained after %s, before %s" $name [$leaf getName] [$neighbour getName] [[$link getInst] getName]]
 }
 
 # --------------------------------------------------------------------------
