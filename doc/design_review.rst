@@ -192,7 +192,8 @@ from those above.
        cells only, and gives a failing control register's short branch a
        delay cell of its own.
      - The south inputs' setup at SS and hold at FF in runs R024, R025,
-       R027 and every sign-off run.
+       R027 and every sign-off run; in release run R029, +0.06 ps setup at
+       SS and +2.5 ps shift hold at FF.
    * - S3
      - The late patch's failing path runs from ``cfg_threshold`` through the
        base's hold cells and the settings compare into ``cfg_keep_whole``.
@@ -203,7 +204,12 @@ from those above.
        split register's D pin against repair, so that every user of the
        split stays on the net that the patch takes over (R027).
      - The late ECO stage's timing and cell count, the late equivalence and
-       sign-off of ``esu_late``.
+       sign-off of ``esu_late``. In release run R029 the late top passed
+       every check but ``clocks``: the new ``cfg_keep_whole`` register,
+       placed by the split register, was clocked from its unit's leaf 98 um
+       away (122.7 ps of slew against 60). Commit 2b34985 clocks new
+       registers from the nearest leaf of their domain; that late top is
+       not signed off (R029).
    * - S4
      - Lane and top margins on power overlap, since the top counts four
        lanes at their own power.
@@ -229,4 +235,5 @@ from those above.
      - ``make handoff`` gathers them for the lane and both revisions of the
        top, with a manifest of each file's commit and run, and refuses a
        build that lacks one.
-     - ``make handoff`` on the release build and ``make handoff-bad``.
+     - ``make handoff`` on the release build (run R029) and ``make
+       handoff-bad``.

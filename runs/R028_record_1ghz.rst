@@ -52,7 +52,8 @@ Record                 14 figures          15 figures          16 figures
 Figures
 -------
 
-Slacks are sign-off's, in ps, at SS / TT / FF. TNS is 0 at every corner and
+Slacks are sign-off's, in ps, at SS / TT / FF, worst over register and
+output paths (``scripts/signoff_summary.py``). TNS is 0 at every corner and
 mode.
 
 =====================  ==================  ==========================  ==========================
@@ -62,8 +63,8 @@ Setup func             +35.7 / +138.0 /    +0.1 / +88.5 / +135.6       +1.2 / +8
                        +180.9
 Hold func              +29.7 / +18.1 /     +15.9 / +12.6 / +4.9        +17.2 / +12.0 / +4.9
                        +11.3
-Setup shift            +3635.7 / +3738.0   +3303.4 / +3831.7 /         +3285.1 / +3819.8 /
-                       / +3780.9           +4125.5                     +4119.4
+Setup shift            +3445.0 / +3517.3   +3303.4 / +3831.7 /         +3285.1 / +3819.8 /
+                       / +3553.6           +4125.5                     +4119.4
 Hold shift             +29.7 / +18.1 /     +12.1 / +10.9 / +2.5        +9.5 / +9.9 / +3.9
                        +11.3
 Power at TT            42.011 mW           225.440 mW                  225.470 mW

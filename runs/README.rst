@@ -71,6 +71,10 @@ R027   late    c4460a5     ECO          +0.2 *    --         +7.0 *       --    
 R028   lane    20a04d8     sign-off     +35.7     0          +11.3        0         0      52,017
 R028   top     20a04d8     record       +0.1      0          +2.5         0         --     74,763
 R028   late    20a04d8     record       +1.2      0          +3.9         0         --     +95, 0 moved
+R029   lane    ce52502     release      +35.7     0          +11.3        0         0      52,017
+R029   top     ce52502     release      +0.1      0          +2.5         0         0      74,763
+R029   late    ce52502     release      +1.2      0          +3.9         0         0      74,848
+R029   late    2b34985     timing       -2.7      -2.7       +3.5         0         --     +92, 2 moved
 =====  ======  ==========  ===========  ========  =========  ===========  ========  =====  ==============
 
 2. Records
@@ -97,7 +101,13 @@ second M6 straps, the late revision's equivalence and the south inputs on
 the rebuilt bases; its "timing" rows are sign-off's ``--only slack``) and
 ``R028_record_1ghz.rst`` (the record of the 1.0 GHz build ahead of release
 1.2: the lane's whole sign-off, and the tops' figures from sign-off runs of
-the recorded checks, marked "record").
+the recorded checks, marked "record") and ``R029_release.rst`` (release 1.2,
+commit ce52502: lane and base top PASS with the release bars, late top FAIL
+on clock-pin slew; its last row is sign-off's partial run on the late top of
+the ECO stage that mends it). Short excerpts of R029's sign-off reports,
+with the worst setup and hold path per mode and corner, are in
+``esu_lane_signoff_excerpt.txt``, ``esu_signoff_excerpt.txt`` and
+``esu_late_signoff_excerpt.txt``.
 R016 is described in R014 and R015: sign-off's timing group on the top of
 commit 2bf12a2, and its logic group (equiv, structure, crossings, frozen) on
 the late top of commit 140d069. R015's figures are the layout's own timing.
@@ -106,13 +116,12 @@ extracted parasitics (hold at the fast corner), the DRC column is the sign-off
 deck's marker count outside the rules that stock blocks also break, "met"
 stands for a slack check that passed in a run that was stopped before its
 report, and the cell count is that of the final netlist, taps and repair
-buffers included. R019 measured power only. Short excerpts of the
-sign-off reports of run R023 (release 1.1), with the worst setup and hold path per mode and corner, are in
-``esu_lane_signoff_excerpt.txt``, ``esu_signoff_excerpt.txt`` and
-``esu_late_signoff_excerpt.txt`` (written by ``scripts/signoff_excerpt.py``),
-and of the trace comparisons in ``base_trace_excerpt.txt`` (the base RTL
-against the RTL of commit 3624224) and ``late_trace_excerpt.txt`` (the late
-RTL with ``keep_whole`` at 0 against the base RTL). ``signoff.csv`` holds
-the figures that R022 recorded for the three levels, which R023's
-release run compared its own with. Release 1.0's record
+buffers included. R019 measured power only. The sign-off excerpts are
+written by ``scripts/signoff_excerpt.py``; release 1.1's (R023) stand in
+the files at commit ded3bde. The trace excerpts are ``base_trace_excerpt.txt``
+(the base RTL against the RTL of commit 3624224) and ``late_trace_excerpt.txt``
+(the late RTL with ``keep_whole`` at 0 against the base RTL). ``signoff.csv``
+holds the figures that R028 recorded for the three levels, which R029's
+release run compared its own with; release 1.1's record (R022) stands in it
+at commit ded3bde. Release 1.0's record
 (R017, equal to R018's figures) stands in ``signoff.csv`` at commit 9ac2711.
