@@ -57,8 +57,8 @@
    );
 --- a/rtl/esu_settings.sv
 +++ b/rtl/esu_settings.sv
-@@ -7,11 +7,11 @@
-   input  logic        core_rst_n,
+@@ -8,11 +8,11 @@
+   input  logic        ring_rst_n_core,
  
    input  logic        settings_req,
 -  input  logic [19:0] settings_word,
@@ -71,7 +71,7 @@
    input  logic        status_ack,
  
    input  logic        router_idle,
-@@ -20,6 +20,7 @@
+@@ -21,6 +21,7 @@
  
    output logic [3:0]  cfg_threshold,
    output logic [15:0] cfg_leaky_slope,
@@ -79,16 +79,16 @@
    output logic        hold_assign,
    output logic        core_ready
  );
-@@ -33,7 +34,7 @@
- 
+@@ -35,7 +36,7 @@
    logic        settings_req_sync;
+   logic        stale_request;
    logic        capture;
 -  logic [19:0] captured_word;
 +  logic [20:0] captured_word;
    logic        word_fresh;
    logic [19:0] next_settings;
    logic        captured_word_differs;
-@@ -106,11 +107,11 @@
+@@ -118,11 +119,11 @@
    // The register loads from the ring node's word, and its name keeps it under
    // the shift constraints' hold cut on captured_word*. Shift hold padding on
    // this crossing would break its one-period bound in func.
@@ -102,7 +102,7 @@
      end
    end
  
-@@ -119,7 +120,10 @@
+@@ -131,7 +132,10 @@
    // assigned yet. A later change waits until the router has forwarded every
    // assigned edge and the lanes have scored them.
    assign apply_first  = word_fresh & ~core_ready;
@@ -114,7 +114,7 @@
    assign drained      = core_ready & hold_assign & router_idle & (idle_count == DRAIN_CYCLES);
    assign apply_word   = apply_first | drained;
  
-@@ -158,9 +162,11 @@
+@@ -170,9 +174,11 @@
      if (!core_rst_n) begin
        cfg_threshold   <= DEFAULT_THRESHOLD;
        cfg_leaky_slope <= DEFAULT_SLOPE;
@@ -126,7 +126,7 @@
      end
    end
  
-@@ -197,7 +203,7 @@
+@@ -211,7 +217,7 @@
  
    always_ff @(posedge clk) begin
      if (status_start) begin
@@ -192,7 +192,7 @@
    end
  
 @@ -132,7 +135,7 @@
-   // the word alone, because the core can still act on a stale request.
+   // request is high.
    always_ff @(posedge ring_clk) begin
      if (settings_start) begin
 -      settings_word <= {slope, threshold};
@@ -211,7 +211,7 @@
        status_copy <= status_word;
 --- a/rtl/esu.sv
 +++ b/rtl/esu.sv
-@@ -101,13 +101,14 @@
+@@ -102,13 +102,14 @@
    logic [2:0]   free_entries;
  
    logic         settings_req;
@@ -228,7 +228,7 @@
    logic         hold_assign;
    logic         core_ready;
  
-@@ -184,6 +185,7 @@
+@@ -186,6 +187,7 @@
      .node_desc      (node_desc),
      .node_ready_q   (node_ready_q),
      .cfg_threshold  (cfg_threshold),
@@ -236,7 +236,7 @@
      .hold_assign    (hold_assign),
      .asg_valid      (asg_valid),
      .asg_ready      (asg_ready),
-@@ -378,6 +380,7 @@
+@@ -381,6 +383,7 @@
      .last_error      (last_error),
      .cfg_threshold   (cfg_threshold),
      .cfg_leaky_slope (cfg_leaky_slope),

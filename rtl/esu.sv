@@ -39,6 +39,7 @@ module esu (
   logic         ring_clock;
   logic         core_rst_n;
   logic         ring_rst_n_sync;
+  logic         ring_rst_n_core;
 
   logic         edge_ready_q;
   logic         node_ready_q;
@@ -136,6 +137,7 @@ module esu (
     .ring_rst_n       (ring_rst_n),
     .core_rst_n       (core_rst_n),
     .ring_rst_n_sync  (ring_rst_n_sync),
+    .ring_rst_n_core  (ring_rst_n_core),
     .edge_ready_q     (edge_ready_q),
     .node_ready_q     (node_ready_q),
     .result_valid_q   (result_valid_q),
@@ -367,6 +369,7 @@ module esu (
   esu_settings u_settings (
     .clk             (core_clk),
     .core_rst_n      (core_rst_n),
+    .ring_rst_n_core (ring_rst_n_core),
     .settings_req    (settings_req),
     .settings_word   (settings_word),
     .settings_ack    (settings_ack),

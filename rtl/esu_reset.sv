@@ -10,6 +10,7 @@ module esu_reset (
 
   output logic core_rst_n,
   output logic ring_rst_n_sync,
+  output logic ring_rst_n_core,
 
   input  logic edge_ready_q,
   input  logic node_ready_q,
@@ -41,6 +42,16 @@ module esu_reset (
     .clk      (ring_clk),
     .data_in  (ring_rst_n),
     .data_out (ring_rst_n_sync)
+  );
+
+  // Ring reset in the core domain
+  // The core takes no settings word once it sees the ring reset, which is
+  // within two clk cycles, while the ring node's own synchronizer lets a
+  // SETTINGS write and a settings exchange start for two ring_clk edges.
+  esu_sync #(.WIDTH(1)) u_ring_core_sync (
+    .clk      (clk),
+    .data_in  (ring_rst_n),
+    .data_out (ring_rst_n_core)
   );
 
   // Port gating

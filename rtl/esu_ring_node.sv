@@ -128,8 +128,8 @@ module esu_ring_node (
     end
   end
 
-  // The held word has no reset. A reset that drops the request must leave
-  // the word alone, because the core can still act on a stale request.
+  // The held word needs no reset, as the core reads it only while the
+  // request is high.
   always_ff @(posedge ring_clk) begin
     if (settings_start) begin
       settings_word <= {slope, threshold};

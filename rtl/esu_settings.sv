@@ -5,6 +5,7 @@
 module esu_settings (
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        ring_rst_n_core,
 
   input  logic        settings_req,
   input  logic [19:0] settings_word,
@@ -32,6 +33,7 @@ module esu_settings (
   logic        settled;
 
   logic        settings_req_sync;
+  logic        stale_request;
   logic        capture;
   logic [19:0] captured_word;
   logic        word_fresh;
@@ -51,10 +53,9 @@ module esu_settings (
   logic        status_start;
 
   // Settling time after reset
-  // Neither crossing acts for 15 cycles after a core reset, because the ring
-  // can still answer or send on a request that is up to two ring_clk cycles
-  // stale. The wait also lets a ring reset that starts with the core reset
-  // withdraw its word before the core can apply it.
+  // No word is captured for 15 cycles after a core reset, because the ring
+  // can still withdraw or answer a request that is up to two ring_clk cycles
+  // old.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       settle_count <= 4'd0;
@@ -72,7 +73,18 @@ module esu_settings (
     .data_out (settings_req_sync)
   );
 
-  assign capture = settled & settings_req_sync & ~settings_ack;
+  // A request that was pending through a core reset carries the word from
+  // before it, so it is acknowledged without being applied, and the ring
+  // node sends its current word in the next exchange.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      stale_request <= settings_req_sync;
+    end else if (capture | ~settings_req_sync) begin
+      stale_request <= 1'b0;
+    end
+  end
+
+  assign capture = settled & ring_rst_n_core & settings_req_sync & ~settings_ack;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -94,7 +106,7 @@ module esu_settings (
     if (!core_rst_n) begin
       word_fresh <= 1'b0;
     end else begin
-      word_fresh <= capture;
+      word_fresh <= capture & ~stale_request;
     end
   end
 
@@ -176,17 +188,19 @@ module esu_settings (
   end
 
   // Status exchange
+  // The exchange runs on through a core reset, which clears the word it
+  // carries, and only the ring reset returns it to idle.
   esu_sync #(.WIDTH(1)) u_status_ack_sync (
     .clk      (clk),
     .data_in  (status_ack),
     .data_out (status_ack_sync)
   );
 
-  assign status_start = settled & ~status_req & ~status_ack_sync;
+  assign status_start = ~status_req & ~status_ack_sync;
   assign applied_word = core_ready ? {cfg_leaky_slope, cfg_threshold} : 20'd0;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!ring_rst_n_core) begin
       status_req <= 1'b0;
     end else if (status_start) begin
       status_req <= 1'b1;

@@ -62,6 +62,7 @@ set patch_inputs [dict create \
   hold_assign_n       {qn u_settings.hold_assign$_DFFE_PP_} \
   hold_assign_next    {d u_settings.hold_assign$_DFFE_PP_} \
   core_rst_n_n        {qn u_reset.core_rst_n$_DFF_P_} \
+  ring_rst_n_core_n   {qn u_reset.u_ring_core_sync.second_stage$_DFF_P_} \
   status_req_n        {qn u_settings.status_req$_DFFE_PP_} \
   status_ack_sync_n   {qn u_settings.u_status_ack_sync.second_stage$_DFF_P_} \
   captured_keep_n     {new u_settings.captured_word[20]$_DFFE_PP_} \

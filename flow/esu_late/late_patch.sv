@@ -23,6 +23,7 @@ module late_patch (
   input  logic        hold_assign_n,
   input  logic        hold_assign_next,
   input  logic        core_rst_n_n,
+  input  logic        ring_rst_n_core_n,
   input  logic        status_req_n,
   input  logic        status_ack_sync_n,
   input  logic        captured_keep_n,
@@ -64,13 +65,13 @@ module late_patch (
   logic apply_word;
   logic start_keep;
 
-  assign capture    = (settle_count_n == 4'd0) & ~settings_req_sync_n & settings_ack_n;
+  assign capture    = (settle_count_n == 4'd0) & ~ring_rst_n_core_n & ~settings_req_sync_n & settings_ack_n;
   assign apply_word = (~hold_assign_n & ~hold_assign_next) | (~word_fresh_n & core_ready_n);
   assign start_keep = ~word_fresh_n & ~core_ready_n & hold_assign_n & (captured_keep_n ^ cfg_keep_whole_n);
 
   assign captured_keep_next    = capture ? ~word_keep_n : ~captured_keep_n;
   assign cfg_keep_whole_next   = ~core_rst_n_n & (apply_word ? ~captured_keep_n : ~cfg_keep_whole_n);
-  assign status_keep_next      = ((settle_count_n == 4'd0) & status_req_n & status_ack_sync_n) ? ~cfg_keep_whole_n : ~status_keep_n;
+  assign status_keep_next      = (status_req_n & status_ack_sync_n) ? ~cfg_keep_whole_n : ~status_keep_n;
   assign hold_assign_next_late = hold_assign_next | start_keep;
 
   // Ring node

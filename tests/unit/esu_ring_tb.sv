@@ -52,6 +52,7 @@ module esu_ring_tb;
 
   logic        core_rst_n;
   logic        ring_rst_n_sync;
+  logic        ring_rst_n_core;
   logic        edge_ready;
   logic        node_ready;
   logic        result_valid;
@@ -80,6 +81,7 @@ module esu_ring_tb;
     .ring_rst_n       (ring_rst_n),
     .core_rst_n       (core_rst_n),
     .ring_rst_n_sync  (ring_rst_n_sync),
+    .ring_rst_n_core  (ring_rst_n_core),
     .edge_ready_q     (core_ready),
     .node_ready_q     (core_ready),
     .result_valid_q   (core_ready),
@@ -109,6 +111,7 @@ module esu_ring_tb;
   esu_settings u_settings (
     .clk             (clk),
     .core_rst_n      (core_rst_n),
+    .ring_rst_n_core (ring_rst_n_core),
     .settings_req    (settings_req),
     .settings_word   (settings_word),
     .settings_ack    (settings_ack),
