@@ -177,6 +177,51 @@ proc pad_short_branches {setup_keep} {
   return [dict size $padded]
 }
 
+# The two modes take their port budgets from different reference
+# registers, which lie on different copies of the core clock mux, so the
+# south inputs' hold at FF can read lower in shift than in func on the
+# same paths (R030: 14.7 ps lower on every beat register, which the
+# functional repair had padded to +10 ps). The shift repair writes each
+# ingress register's hold in shift. The functional repair counts the south
+# inputs earlier by the largest difference, less the gap between the two
+# modes' hold margins, so that its padding, its trim floor and its end
+# condition cover the shift mode as well.
+set south_shift_hold [file rootname [expr {$mode eq "shift" ? $output : $input}]].south_hold
+set south_shift_offset 0
+
+proc count_south_shift_offset {} {
+  global south_shift_offset
+  if {$south_shift_offset > 0} {
+    set_input_delay {*}$::core_clock -min [expr {-$south_shift_offset}] [get_ports {edge_valid edge_data[*]}]
+  }
+}
+
+proc measure_south_shift_offset {} {
+  global south_shift_hold south_shift_offset eco_hold_margin
+  if {![file exists $south_shift_hold]} { error "no shift hold of the south inputs at $south_shift_hold" }
+  set file [open $south_shift_hold]
+  set shift_slacks [dict create]
+  foreach line [split [string trim [read $file]] \n] {
+    dict set shift_slacks [lindex $line 0] [lindex $line 1]
+  }
+  close $file
+  set largest 0
+  set count 0
+  foreach pin [get_pins -quiet {u_ingress.*/D}] {
+    set name [get_full_name $pin]
+    if {![dict exists $shift_slacks $name]} continue
+    set largest [expr {max($largest, [get_property $pin slack_min] - [dict get $shift_slacks $name])}]
+    incr count
+  }
+  if {!$count || $count != [dict size $shift_slacks]} {
+    error "$south_shift_hold names [dict size $shift_slacks] registers, of which $count are found"
+  }
+  set gap [expr {[dict get $eco_hold_margin func] - [dict get $eco_hold_margin shift]}]
+  set south_shift_offset [expr {max(0, $largest - $gap)}]
+  puts [format "eco func: south inputs' hold %.1f ps lower in shift over %d registers, counted %.1f ps earlier" \
+          $largest $count $south_shift_offset]
+}
+
 lassign [split $routing_layers -] bottom_layer top_layer
 
 # The functional mode takes a fourth round, in which the trim can take a
@@ -192,6 +237,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$mode eq "shift"} {
     puts "eco shift round $round: [derate_ring_clock_branch $ring_shift_early_derate] ring clock branch cells counted early"
   }
+  if {$mode eq "func" && $round == 1} { measure_south_shift_offset }
+  if {$mode eq "func"} { count_south_shift_offset }
   # Sign-off holds every pin to the libraries' default slew limit of 320 ps
   # and reads slews about 1.4 times as long as the router on the same
   # wires, so the router aims at 220 ps.
@@ -236,6 +283,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   read_tree_constraints $sdc
   if {$mode eq "shift"} { derate_ring_clock_branch $ring_shift_early_derate }
+  if {$mode eq "func"} { count_south_shift_offset }
   set_max_transition $default_max_slew [current_design]
   # The functional hold repair pads with LVT and SLVT cells (see the
   # SLVT twins above).
@@ -282,6 +330,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
     -top_routing_layer $top_layer \
     -droute_end_iter $route_iterations \
     -verbose 1
+}
+
+if {$mode eq "shift"} {
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $spef
+  read_spef $spef
+  read_tree_constraints $sdc
+  derate_ring_clock_branch $ring_shift_early_derate
+  set file [open $south_shift_hold w]
+  foreach pin [get_pins -quiet {u_ingress.*/D}] {
+    puts $file "[get_full_name $pin] [get_property $pin slack_min]"
+  }
+  close $file
 }
 
 save_stage $output
