@@ -45,8 +45,9 @@ include flow/esu_lane/backend.mk
 # ------------------------------------------------------------------------
 
 # Every step runs even when one before it fails, and the runner ends with one
-# line of counts.
-CI_STEPS := ci-own ci-function ci-lane-function ci-lane equiv-lane early-lane ci-esu early-esu
+# line of counts. The top is placed and checked against the lane's own slow,
+# typical and fast views, written from its clock tree stage.
+CI_STEPS := ci-own ci-function ci-lane-function ci-lane equiv-lane early-lane views-early-lane ci-esu early-esu
 
 ci:
 	bash scripts/ci.sh $(CI_STEPS)
