@@ -54,8 +54,16 @@ named by their ``+test=`` argument in ``designs/esu.json``.
      - serious
      - Four-phase exchange repeated continuously, idle restored by either
        reset; the core fetches a word after its own reset before raising ready.
+       A request pending through a core reset is acknowledged without being
+       applied, the core takes no word once its own synchronizer of
+       ``ring_rst_n`` shows the ring reset, and the status exchange runs on
+       through a core reset.
      - Bench runs ``core_reset``, ``ring_reset`` and ``both_resets`` (APPLIED
-       read back equals the settings that the results show).
+       read back equals the settings that the results show);
+       ``reset_ring_write`` (a SETTINGS write registered as ``ring_rst_n``
+       falls never reaches the core), ``reset_core_stale`` (a word written
+       during a core reset scores every node after it) and
+       ``reset_core_status`` (STATUS and APPLIED read 0 through a core reset).
    * - R5
      - Ports accepted transfers during the reset synchronizer's delay.
      - serious

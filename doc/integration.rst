@@ -99,6 +99,44 @@ Clock           Mode   Corner  Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ``scan_clk``    shift  FF      44,242  267.3     332.6      380.8     113.5
 ==============  =====  ======  ======  ========  =========  ========  =========
 
+3. Port timing
+==============
+
+The port budgets of the specification (section 6.1) count from the clock
+arrival at one reference register of the top, in each clock's domain. It is
+the top's own register whose arrival lies nearest the mean arrival over the
+top's own registers, and the lanes and SRAMs take no part in that mean. With
+several corners in one timing session the register whose largest distance
+from the mean over the corners is smallest is taken. Sign-off and the flat
+timing check of both levels pick the register by this rule, so the chip's
+tree must deliver ``clk`` to the block pin with the insertion delay that the
+block's Liberty view states.
+
+Every port other than the clocks is registered inside the block, except for
+the three pins below. The reset pins also gate the ready and valid outputs
+behind their registers. Each reset pin has an input delay of 0 from the
+clock edge at the pin and a maximum delay from the pin that ignores clock
+latency, and its hold check is cut. A gated output's own output delay then
+leaves the gate the rest of that bound. The bounds at a ``clk`` period of
+1.000 ns are given in the table below.
+
+================  ======================================================  ==========================================
+Pin               Internal path                                           Bound in functional mode
+================  ======================================================  ==========================================
+``result_ready``  result stall: enables of the normalizer's stages and    450 ps input delay from the reference
+                  their clock gates, ``free_valid``, and through          register's clock, with a minimum of 0
+                  ``norm_ready`` the merge engine's stall and the
+                  intake's direct take
+``rst_n``         gates of ``edge_ready``, ``node_ready`` and             1000 ps to the synchronizer, 350 ps to
+                  ``result_valid``, and the first stage of the core       ``edge_ready``, 600 ps to ``node_ready``
+                  reset synchronizer                                      and ``result_valid``
+``ring_rst_n``    gate of ``ring_out_valid`` and the first stages of the  5 ns to both synchronizers, 2.5 ns to
+                  ring reset synchronizers in ``ring_clk`` and ``clk``    ``ring_out_valid``
+================  ======================================================  ==========================================
+
+In shift mode both reset pins are bounded by 10 ns, and the 5 ns output
+delay leaves 5 ns to the gated outputs.
+
 4. Placement at the chip
 ========================
 

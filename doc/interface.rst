@@ -131,7 +131,15 @@ request as sent, before clamping. The slope is unsigned with 16 fraction bits.
 by one status exchange (about 20 ``ring_clk`` cycles). ``seq_mismatch`` and
 ``last_mismatch`` are sticky until a core reset. ``core_ready`` is 1 once the
 core has left reset and applied its first settings word; ``APPLIED`` is 0
-until then.
+until then. The status exchange goes on while ``rst_n`` is low, so from one
+exchange after ``rst_n`` falls both registers read 0 until the core has
+applied its first word.
+
+With the core idle, a read of ``APPLIED`` returns a written word when the ring
+node registers it 18 or more ``ring_clk`` cycles after the write. The settings
+exchange in progress ends within 6 cycles, the core applies the next word
+within 3 more, and the status exchange in progress and the next one take up
+to 9 more. The bound holds for ``clk`` periods up to 1.111 ns.
 
 Late revision. The late revision adds the register bits below and changes
 no port. The table above stays true of the base revision.
@@ -160,7 +168,8 @@ Port                     Dir    Width  Description
 ``beat_data``            in     608    the beat, as on ``edge_data``
 ``beat_node``            in     96     per slot k at [24k+23:24k]: [15:0] destination
                                        score, [21:16] node tag, [22] split, [23] last
-                                       edge of node
+                                       edge of node, set only in the cycle in which
+                                       the slot is forwarded to a lane
 ``beat_mask``            in     4      slots for this lane in this cycle
 ``cfg_leaky_slope``      in     16     slope, changes only while no edge is scored
 ``part_valid``           out    1      partial valid
@@ -198,9 +207,11 @@ More edges than the degrees announce                the surplus slots open the n
 ``result_ready`` low                                results wait in order; the segment store fills, tags run out,
                                                     and the node and edge ports stop in turn
 ``rst_n`` low in mid-traffic                        every transfer in flight is lost; no port accepts until the
-                                                    core has left reset and fetched its settings word
-``ring_rst_n`` low in mid-traffic                   flits in flight are lost; the core keeps running with its
-                                                    settings and then applies the defaults at a node boundary
+                                                    core has left reset and fetched its settings word, so a word
+                                                    written during the reset is in force from the first node
+``ring_rst_n`` low in mid-traffic                   flits in flight are lost, a ``SETTINGS`` write among them
+                                                    included; the core keeps running with its settings and then
+                                                    applies the defaults at a node boundary
 Both resets together                                as each alone; the core waits for the ring to leave reset
                                                     before it raises its ready outputs
 ==================================================  ==========================================================

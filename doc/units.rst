@@ -119,6 +119,8 @@ Signal                  Dir    Width  Meaning
 ``hold_assign``         out    1      a new word waits; the balancer stops
 ``core_ready``          out    1      the first word has been applied
 ``router_idle``         in     1      from the router
+``ring_rst_n_core``     in     1      ``ring_rst_n`` synchronized to ``clk``, from
+                                      ``esu_reset``
 ``seq_error``           in     1      from the router, sticky in ``STATUS``
 ``last_error``          in     1      from the router, sticky in ``STATUS``
 ======================  =====  =====  ============================================
