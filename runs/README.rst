@@ -75,6 +75,10 @@ R029   lane    ce52502     release      +35.7     0          +11.3        0     
 R029   top     ce52502     release      +0.1      0          +2.5         0         0      74,763
 R029   late    ce52502     release      +1.2      0          +3.9         0         0      74,848
 R029   late    2b34985     timing       -2.7      -2.7       +3.5         0         --     +92, 2 moved
+R030   top     add86cc     timing       met       --         -2.3         --        --     --
+R030   lane    b39186d     sign-off     +35.7     0          +11.3        0         0      52,017
+R030   top     b39186d     record       +1.6      0          +6.8         0         --     75,920
+R030   late    b39186d     record       +0.8      0          +7.2         0         --     +83, 0 moved
 =====  ======  ==========  ===========  ========  =========  ===========  ========  =====  ==============
 
 2. Records
@@ -104,7 +108,10 @@ the rebuilt bases; its "timing" rows are sign-off's ``--only slack``) and
 the recorded checks, marked "record") and ``R029_release.rst`` (release 1.2,
 commit ce52502: lane and base top PASS with the release bars, late top FAIL
 on clock-pin slew; its last row is sign-off's partial run on the late top of
-the ECO stage that mends it). Short excerpts of R029's sign-off reports,
+the ECO stage that mends it) and ``R030_reset_crossings.rst`` (the reset
+crossings mended in the RTL, the top laid out again and its record; its
+first row is sign-off's ``--only slack`` on the first layout of the mended
+RTL, whose shift hold missed). Short excerpts of R029's sign-off reports,
 with the worst setup and hold path per mode and corner, are in
 ``esu_lane_signoff_excerpt.txt``, ``esu_signoff_excerpt.txt`` and
 ``esu_late_signoff_excerpt.txt``.
