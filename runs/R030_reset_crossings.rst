@@ -165,6 +165,19 @@ The base top's 226.123 mW holds the four lanes at 42.011 mW each and
 58.08 mW of its own, against the goal of 228.0 mW; R028 read 225.440 mW.
 The figures rest on the fakeram views and are estimates.
 
+CI's early run of the top
+-------------------------
+
+CI now places the top on the lane's own slow, typical and fast views of its
+clock tree stage (``make views-early-lane``) instead of one stand-in view
+for every corner, which sign-off takes as typical-only and judges against
+a 10% derate. In a clean clone of commit 186c5b4 with an empty HOME,
+``.ci/run`` passed all 10 steps, and the early run's ``derate/func`` and
+``derate/shift`` items passed with no pending row. The same early run with
+the functional SDC's 5% derates set to 0 failed ``sdc`` on
+``derate/func`` ("derated 0% on the whole design, at least 5%"), which the
+former row ``early/esu:sdc:derate/*`` would have excused.
+
 Not run here
 ------------
 
