@@ -178,6 +178,30 @@ the functional SDC's 5% derates set to 0 failed ``sdc`` on
 ``derate/func`` ("derated 0% on the whole design, at least 5%"), which the
 former row ``early/esu:sdc:derate/*`` would have excused.
 
+Lane inputs and flat timing
+---------------------------
+
+``scripts/beat_minimum.tcl`` and ``make flat-timing`` ran on this build with
+sign-off's final netlists and extraction (``--only parasitics`` runs of both
+tops, 02:22 to 02:35, with the lane's whole run). The earliest beat arrival
+at a lane pin is 82.0 ps after that lane's mean register clock
+(``u_lane2/beat_node[1]``, both modes) and the earliest settings arrival
+106.2 ps (``u_lane0/cfg_leaky_slope[11]``), against the lane's minimum of
+40 ps.
+
+Flat timing fails on the base's ports at SS by 2.5 ps: ``edge_data[296]``
+into ``u_ingress.g_entry[1].slots[1]``, which sign-off reads at +1.6 ps.
+Both take the port budget from the register nearest the mean clock arrival
+of the top's registers (628.8 ps in both), but they pick different
+registers, whose late arrivals differ by 4.1 ps: sign-off
+``u_merge.out_sum[6][17]`` at 672.7 ps, flat timing
+``u_merge.g_entry[3].id[23]`` at 676.8 ps. The registers, the fast corner
+and the shift mode pass (registers +32.9 ps setup at SS and +9.1 ps hold at
+FF, ports +14.2 ps hold at FF, shift ports +7.5 ps hold at FF). A routed
+repair that aimed at 10 ps of setup in place of 5, tried on a copy of this
+build, ended at +2.6 ps on the router, against +5.8 ps, and +3.4 ps of
+shift hold; it is not in the flow.
+
 Not run here
 ------------
 
