@@ -45,23 +45,21 @@ clock pins of all 16 SRAMs. The arrival at each sink is taken midway between
 its early and late arrival under the 5% derates, and counts from the clock
 edge at the block pin, which the constraints drive with a BUFx4. The
 figures below come from ``make clock-report`` on the routed build of run
-R023 (commit ded3bde, release 1.1, from a clean checkout; the same as run
-R022's), with the parasitics that sign-off extracted at each corner. The clock-gated lanes have a shorter
-tree than release 1.0's, and the top's mean insertion at SS fell from
-573.7 ps to 562.4 ps (run R018).
+R030 (the base top of commit b39186d, the layout of release 1.3), with the
+parasitics that sign-off extracted at each corner.
 
 ==============  =====  ======  ======  ========  =========  ========  =========
 Clock           Mode   Corner  Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ==============  =====  ======  ======  ========  =========  ========  =========
-``clk``         func   SS      44,116  528.6     562.4      663.9     135.3
-``clk``         func   TT      44,116  380.0     403.9      471.5     91.6
-``clk``         func   FF      44,116  292.9     314.9      362.9     70.1
-``ring_clk``    func   SS      120     108.5     109.9      111.3     2.8
-``ring_clk``    func   TT      120     76.6      77.6       78.6      2.0
-``ring_clk``    func   FF      120     59.4      60.3       61.1      1.6
-``scan_clk``    shift  SS      44,236  537.5     595.1      696.8     159.3
-``scan_clk``    shift  TT      44,236  363.3     426.8      494.7     131.3
-``scan_clk``    shift  FF      44,236  266.8     332.6      380.8     113.9
+``clk``         func   SS      44,120  575.4     613.2      697.6     122.3
+``clk``         func   TT      44,120  412.1     438.9      500.8     88.7
+``clk``         func   FF      44,120  320.0     339.6      389.5     69.4
+``ring_clk``    func   SS      120     116.2     117.4      118.8     2.6
+``ring_clk``    func   TT      120     81.4      82.5       83.6      2.2
+``ring_clk``    func   FF      120     62.4      63.8       64.8      2.4
+``scan_clk``    shift  SS      44,240  443.5     651.9      731.1     287.6
+``scan_clk``    shift  TT      44,240  306.1     464.9      521.8     215.7
+``scan_clk``    shift  FF      44,240  229.2     358.1      403.0     173.8
 ==============  =====  ======  ======  ========  =========  ========  =========
 
 The sinks of ``clk`` at SS divide as follows.
@@ -69,9 +67,9 @@ The sinks of ``clk`` at SS divide as follows.
 =====================  ======  ========  =========  ========  =========
 Sinks                  Count   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 =====================  ======  ========  =========  ========  =========
-top registers          10,396  567.4     579.1      621.3     53.9
-lane registers         33,704  529.4     557.3      614.9     85.5
-SRAM clock pins        16      528.6     567.7      663.9     135.3
+top registers          10,400  606.2     628.7      682.7     76.5
+lane registers         33,704  589.9     608.4      661.6     71.7
+SRAM clock pins        16      575.4     612.7      697.6     122.3
 =====================  ======  ========  =========  ========  =========
 
 At every corner the latest sink of ``clk`` is an SRAM clock pin, whose
@@ -80,7 +78,7 @@ lane's SRAM clock pins hang on leaves that no clock gate stops. The ring
 node's registers hang from copies of the ring clock mux, which the tree
 builder made, hence the short ``ring_clk`` insertion. In shift mode
 ``scan_clk`` drives both trees, and it reaches the ring node's registers
-well before the core's at SS, hence the wide skew.
+well before the core's, hence the wide skew.
 
 The late revision (section 6) adds three sinks to ``clk`` and three to
 ``ring_clk``. ``make clock-report-late`` on the same run's late top gave:
@@ -88,15 +86,15 @@ The late revision (section 6) adds three sinks to ``clk`` and three to
 ==============  =====  ======  ======  ========  =========  ========  =========
 Clock           Mode   Corner  Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ==============  =====  ======  ======  ========  =========  ========  =========
-``clk``         func   SS      44,119  528.6     562.5      664.1     135.4
-``clk``         func   TT      44,119  380.0     403.9      471.6     91.6
-``clk``         func   FF      44,119  292.9     314.9      363.0     70.1
-``ring_clk``    func   SS      123     107.9     109.3      110.8     2.9
-``ring_clk``    func   TT      123     76.2      77.4       78.5      2.2
-``ring_clk``    func   FF      123     59.2      60.2       61.2      2.0
-``scan_clk``    shift  SS      44,242  538.8     595.2      696.9     158.1
-``scan_clk``    shift  TT      44,242  364.0     426.8      494.7     130.7
-``scan_clk``    shift  FF      44,242  267.3     332.6      380.8     113.5
+``clk``         func   SS      44,123  575.4     613.2      697.8     122.4
+``clk``         func   TT      44,123  412.1     438.9      500.9     88.8
+``clk``         func   FF      44,123  320.0     339.6      389.6     69.5
+``ring_clk``    func   SS      123     116.3     118.4      120.7     4.4
+``ring_clk``    func   TT      123     81.5      83.2       84.9      3.4
+``ring_clk``    func   FF      123     62.5      64.3       66.0      3.5
+``scan_clk``    shift  SS      44,246  445.6     651.9      731.3     285.7
+``scan_clk``    shift  TT      44,246  307.5     464.9      521.9     214.3
+``scan_clk``    shift  FF      44,246  230.2     358.1      403.1     172.8
 ==============  =====  ======  ======  ========  =========  ========  =========
 
 3. Port timing
@@ -169,5 +167,5 @@ every port behaves as in the base, cycle for cycle.
 
 The six registers of the change join existing leaves of their own clocks and
 existing scan chains, so that the chains are one or two flops longer. The
-mean insertion delay of ``clk`` moves by 0.1 ps at SS and its skew by
-0.1 ps (section 2.1, run R023).
+mean insertion delay of ``clk`` stays at 613.2 ps at SS and its skew moves by
+0.1 ps (section 2.1, run R030).
