@@ -145,7 +145,7 @@ Synthesized cells      40,707              45,955                      46,137
 Placed cells           52,017              75,920                      75,995
 Cell area              7,736.4 um2         10,450.1 um2                10,459.2 um2
 Wire length            0.366 m             1.174 m                     1.177 m
-IR drop                0.32%               1.25% VDD, 1.22% VSS        1.25% VDD, 1.22% VSS
+IR drop                0.32%               1.25% VDD, 1.22% VSS *      1.25% VDD, 1.22% VSS *
 Clock slew at TT       --                  34.6 ps                     34.6 ps
 Port skew, clk at SS   --                  44.1 ps (limit 50)          44.0 ps
 Excepted endpoints     0                   419                         424
@@ -153,9 +153,12 @@ ECO cells              --                  --                          83
 =====================  ==================  ==========================  ==========================
 
 Slacks are sign-off's, in ps, at SS / TT / FF (``scripts/signoff_summary.py``),
-and TNS is 0 everywhere. Against R028 the base's setup at SS moved from
-+0.1 to +1.6 ps, its shift hold at FF from +2.5 to +6.8 ps and its IR drop
-from 1.55% and 1.79% to 1.25% and 1.22%; its cell area rose by 0.9%, since
+and TNS is 0 everywhere. The IR drops marked * leave out the lanes'
+currents, since these ``ir`` checks ran before the lane's whole run had
+written its report; the release run R031 reads 1.55% on VDD and 1.79% on
+VSS at ``u_lane0``, as R029 did. Against R028 the base's setup at SS moved
+from +0.1 to +1.6 ps and its shift hold at FF from +2.5 to +6.8 ps; its cell
+area rose by 0.9%, since
 the shift offset keeps 2,529 more SLVT twins and the padding that both
 modes need on the south inputs. The late top's setup at SS of +0.8 ps is
 on a south input, as is the base's.
