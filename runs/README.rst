@@ -79,6 +79,9 @@ R030   top     add86cc     timing       met       --         -2.3         --    
 R030   lane    b39186d     sign-off     +35.7     0          +11.3        0         0      52,017
 R030   top     b39186d     record       +1.6      0          +6.8         0         --     75,920
 R030   late    b39186d     record       +0.8      0          +7.2         0         --     +83, 0 moved
+R031   lane    8eb4714     release      +35.7     0          +11.3        0         0      52,017
+R031   top     8eb4714     release      +1.6      0          +6.8         0         0      75,920
+R031   late    8eb4714     release      +0.8      0          +7.2         0         0      75,995
 =====  ======  ==========  ===========  ========  =========  ===========  ========  =====  ==============
 
 2. Records
@@ -111,7 +114,9 @@ on clock-pin slew; its last row is sign-off's partial run on the late top of
 the ECO stage that mends it) and ``R030_reset_crossings.rst`` (the reset
 crossings mended in the RTL, the top laid out again and its record; its
 first row is sign-off's ``--only slack`` on the first layout of the mended
-RTL, whose shift hold missed). Short excerpts of R029's sign-off reports,
+RTL, whose shift hold missed) and ``R031_release.rst`` (release 1.3,
+commit 8eb4714: SIGNOFF PASS with the release bars at all three levels,
+own checks failing on the base top's flat port timing). Short excerpts of R031's sign-off reports,
 with the worst setup and hold path per mode and corner, are in
 ``esu_lane_signoff_excerpt.txt``, ``esu_signoff_excerpt.txt`` and
 ``esu_late_signoff_excerpt.txt``.
