@@ -50,8 +50,41 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
-set ring_clock [at_mean_arrival ring_clk]
+
+# Reference registers
+# Each clock's port budgets count from one register of the top: the one
+# whose clock arrival, midway between early and late, lies nearest the mean
+# over the top's own registers at every sign-off corner together
+# (integration notes, section 3). Each revision of the top has its own,
+# which scripts/reference_registers.tcl picks on the routed layout with
+# sign-off's extracted parasitics and writes below; ESU_REVISION names the
+# revision (esu when unset). Before the tree the budgets count from the
+# clock's edge at its port. The layout stages ahead of the routed repair set
+# reference_estimate, since the routed layout does not exist yet, and count
+# from the register nearest the mean in their own session.
+# reference registers begin (written by scripts/reference_registers.tcl)
+set reference_registers {
+  esu      clk      {u_balancer.u_desc_queue.write_index[6]$_DFF_P_/CLK}
+  esu      ring_clk {u_ring_node.ring_out_flit[4]$_DFF_P_/CLK}
+  esu_late clk      {u_balancer.u_desc_queue.write_index[6]$_DFF_P_/CLK}
+  esu_late ring_clk {u_ring_node.settings_word[4]$_DFFE_PP_/CLK}
+}
+# reference registers end
+
+proc reference_of {registers clock} {
+  if {[info exists ::reference_estimate] && $::reference_estimate} { return [at_mean_arrival $clock] }
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} { return [list -clock $clock] }
+  set revision [expr {[info exists ::env(ESU_REVISION)] ? $::env(ESU_REVISION) : "esu"}]
+  foreach {name named register} $registers {
+    if {$name eq $revision && $named eq $clock} {
+      set ::reference_register($clock) $register
+      return [list -clock $clock -reference_pin [get_pins $register]]
+    }
+  }
+  error "no reference register of $clock for the revision $revision"
+}
+set core_clock [reference_of $reference_registers clk]
+set ring_clock [reference_of $reference_registers ring_clk]
 
 # South edge
 set edge_inputs [get_ports {edge_valid edge_data[*]}]

@@ -41,7 +41,38 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set scan_clock [at_mean_arrival scan_clk]
+
+# Reference registers
+# Each clock's port budgets count from one register of the top: the one
+# whose clock arrival, midway between early and late, lies nearest the mean
+# over the top's own registers at every sign-off corner together
+# (integration notes, section 3). Each revision of the top has its own,
+# which scripts/reference_registers.tcl picks on the routed layout with
+# sign-off's extracted parasitics and writes below; ESU_REVISION names the
+# revision (esu when unset). Before the tree the budgets count from the
+# clock's edge at its port. The layout stages ahead of the routed repair set
+# reference_estimate, since the routed layout does not exist yet, and count
+# from the register nearest the mean in their own session.
+# reference registers begin (written by scripts/reference_registers.tcl)
+set reference_registers {
+  esu      scan_clk {u_balancer.u_desc_queue.write_index[5]$_DFF_P_/CLK}
+  esu_late scan_clk {u_balancer.u_desc_queue.write_index[5]$_DFF_P_/CLK}
+}
+# reference registers end
+
+proc reference_of {registers clock} {
+  if {[info exists ::reference_estimate] && $::reference_estimate} { return [at_mean_arrival $clock] }
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} { return [list -clock $clock] }
+  set revision [expr {[info exists ::env(ESU_REVISION)] ? $::env(ESU_REVISION) : "esu"}]
+  foreach {name named register} $registers {
+    if {$name eq $revision && $named eq $clock} {
+      set ::reference_register($clock) $register
+      return [list -clock $clock -reference_pin [get_pins $register]]
+    }
+  }
+  error "no reference register of $clock for the revision $revision"
+}
+set scan_clock [reference_of $reference_registers scan_clk]
 
 set data_inputs [get_ports {edge_valid edge_data[*] node_valid node_desc[*] result_ready
                             ring_node_id[*] ring_in_valid ring_in_flit[*] scan_in[*]}]

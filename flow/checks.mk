@@ -71,7 +71,7 @@ scan-check-bad: $(LANE_EXPORT) $(SCAN_BENCH)
 # Flat timing
 # ------------------------------------------------------------------------
 
-FLAT_TIMING := timeout $(CHECKS_TIMEOUT) $(call run_layout,scripts/flat_timing.tcl)
+FLAT_TIMING := ESU_REVISION=$(CHECK_TOP) timeout $(CHECKS_TIMEOUT) $(call run_layout,scripts/flat_timing.tcl)
 
 # Sign-off's netlists and extracted parasitics are used once both levels
 # have them at the corner. Until then the placed levels are timed with
@@ -110,10 +110,33 @@ flat-timing-bad: $(flat_exports)
 	tests/cases/flat_timing_negative.sh "$(FLAT_TIMING)" "$(call flat_arguments,fast)"
 
 # ------------------------------------------------------------------------
+# Reference registers
+# ------------------------------------------------------------------------
+
+# The rule of integration notes section 3, on sign-off's netlist and
+# extracted parasitics of the revision: 'references' writes its registers
+# into both SDCs, and 'reference-check' fails where an SDC names another.
+REFERENCES = ESU_REVISION=$(CHECK_TOP) timeout $(CHECKS_TIMEOUT) $(call run_layout,scripts/reference_registers.tcl)
+reference_arguments = -revision $(CHECK_TOP) -netlist $(SIGNOFF_DIR)/$(CHECK_TOP)/layout/final.v \
+  -lane_view_dir $(CHECK_BUILD)/esu/lane -spef_dir $(SIGNOFF_DIR)/$(CHECK_TOP)/parasitics
+# $(call reference_run,action,func SDC,shift SDC,log)
+reference_run = REFERENCE_ARGS="$(reference_arguments) -action $(1) -func_sdc $(2) -shift_sdc $(3)" $(REFERENCES) > $(4) 2>&1; \
+  status=$$?; grep '^reference_registers' $(4) || tail -n 20 $(4); exit $$status
+
+references reference-check:
+	@mkdir -p $(CHECKS_DIR)/logs
+	@$(call reference_run,$(if $(filter references,$@),write,check),$(ESU_FUNC_SDC),$(ESU_SHIFT_SDC),$(CHECKS_DIR)/logs/$@$(CHECK_SUFFIX).log)
+
+# The check must fail where the functional SDC names another register of
+# the top than the rule picks, and where it holds no register block.
+reference-check-bad:
+	tests/cases/reference_check_negative.sh "$(REFERENCES)" "$(reference_arguments)"
+
+# ------------------------------------------------------------------------
 # Clock insertion delay and skew
 # ------------------------------------------------------------------------
 
-CLOCK_REPORT     := timeout $(CHECKS_TIMEOUT) $(call run_layout,scripts/clock_report.tcl)
+CLOCK_REPORT     := ESU_REVISION=$(CHECK_TOP) timeout $(CHECKS_TIMEOUT) $(call run_layout,scripts/clock_report.tcl)
 CLOCK_REPORT_DIR := $(CHECKS_DIR)/clock_report$(CHECK_SUFFIX)
 
 # $(call clock_arguments,corner,corner name)
@@ -201,11 +224,11 @@ pin-check-bad:
 # Targets
 # ------------------------------------------------------------------------
 
-OWN_CHECKS := scan-check-lane scan-check-esu flat-timing clock-report measures-lane measures-esu \
-              feed-check-esu pin-check scan-check-bad flat-timing-bad clock-report-bad measures-bad \
+OWN_CHECKS := scan-check-lane scan-check-esu reference-check flat-timing clock-report measures-lane measures-esu \
+              feed-check-esu pin-check scan-check-bad reference-check-bad flat-timing-bad clock-report-bad measures-bad \
               feed-points-bad pin-check-bad
 
-.PHONY: scan-check-lane scan-check-esu scan-check-bad flat-timing flat-timing-bad \
+.PHONY: scan-check-lane scan-check-esu scan-check-bad flat-timing flat-timing-bad references reference-check reference-check-bad \
         clock-report clock-report-bad measures-lane measures-esu measures-bad feed-points-bad \
         pin-check pin-check-placed pin-check-bad own-checks
 

@@ -92,32 +92,27 @@ proc count_unannotated {} {
 # Constraints
 # ------------------------------------------------------------------------
 
-# The lanes are cut off at their inputs while a mode's constraints are
-# read, so that the port budgets count from the register nearest the mean
-# clock arrival over the top's own registers. The top's sign-off picks the
-# same reference, because it sees each lane as a macro. Flat, the lanes'
-# registers would move the mean and with it the reference.
+# The port budgets count from the reference register that the SDC names
+# for each clock and revision (ESU_REVISION), as in the top's sign-off and
+# for the chip. The SDC records the register it took. A clock without one
+# counts from its edge at the port.
 proc read_mode_constraints {sdc lanes propagated} {
-  set entries [get_pins -of_objects $lanes -filter "direction == input"]
-  set_disable_timing $entries
   set ::clock_tree_built $propagated
+  array unset ::reference_register
   if {[catch {read_sdc $sdc} message]} { stop "$sdc: $message" }
+  if {$propagated} { set_propagated_clock [all_clocks] }
 
   set references {}
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    set words [expr {[info commands at_mean_arrival] ne "" ? [at_mean_arrival $name] : [list -clock $name]}]
-    if {[dict exists $words -reference_pin]} {
-      set pin [get_full_name [dict get $words -reference_pin]]
-      set mean [format %.1f [mean_clock_arrival $name]]
+    if {[info exists ::reference_register($name)]} {
+      set pin [get_pins $::reference_register($name)]
+      set late [get_property $pin arrival_max_rise]
+      set late [expr {$late eq "" ? "none" : [format %.1f $late]}]
+      lappend references $name [get_full_name $pin] $late
     } else {
-      set pin port
-      set mean 0.0
+      lappend references $name port none
     }
-    lappend references $name $pin $mean
   }
-
-  unset_disable_timing $entries
-  if {$propagated} { set_propagated_clock [all_clocks] }
   return $references
 }

@@ -52,8 +52,8 @@ foreach mode $modes {
   set lanes [link_flat $arguments]
   set propagated [expr {[dict get $arguments -clocks] eq "propagated"}]
   set references [read_mode_constraints [dict get $arguments -${mode}_sdc] $lanes $propagated]
-  foreach {clock pin mean} $references {
-    puts [format "flat_timing  %-5s %-6s reference %-9s %s (top mean %s ps)" $corner $mode $clock $pin $mean]
+  foreach {clock pin late} $references {
+    puts [format "flat_timing  %-5s %-6s reference %-9s %s (late arrival %s ps)" $corner $mode $clock $pin $late]
   }
 
   set missing [count_unannotated]

@@ -4,6 +4,10 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# The routed layout, on which the reference registers are picked, does not
+# exist yet: the budgets count from the register nearest the mean here.
+set reference_estimate 1
+
 open_top_corners $build_dir/3_place.odb
 if {[read_checked_sdc $func_sdc]} { error "functional constraints name objects that do not exist" }
 set_platform_rc

@@ -4,6 +4,10 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# The routed layout, on which the reference registers are picked, does not
+# exist yet: the budgets count from the register nearest the mean here.
+set reference_estimate 1
+
 set report_dir $build_dir/reports
 file mkdir $report_dir
 

@@ -269,7 +269,7 @@ proc open_top_corners {path} {
 }
 
 # Constraints as sign-off reads them behind a built tree, where the port
-# budgets count from the registers' mean clock arrival
+# budgets count from the reference registers that the SDCs name
 proc read_tree_constraints {path} {
   set ::clock_tree_built 1
   if {[read_checked_sdc $path]} { error "$path names objects that do not exist" }

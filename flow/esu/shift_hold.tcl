@@ -4,6 +4,10 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# The routed layout, on which the reference registers are picked, does not
+# exist yet: the budgets count from the register nearest the mean here.
+set reference_estimate 1
+
 open_top_corners $build_dir/4_1_cts.odb
 set_platform_rc
 set_routing_layers -signal $routing_layers -clock $clock_layers

@@ -19,7 +19,7 @@ ESU_IMAGE     := doc/images/esu_placed.png
 ESU_RTL := $(shell grep -v '^models/' rtl/esu_files.f)
 
 ESU_COMMON := tools/tools.mk tools/layout_options.tcl flow/common/platform.tcl flow/common/stage.tcl $(ESU_FLOW)/settings.tcl
-ESU_LAYOUT  = ESU_BUILD_DIR=$(ESU_DIR) $(call run_layout,$(1))
+ESU_LAYOUT  = ESU_BUILD_DIR=$(ESU_DIR) ESU_REVISION=esu $(call run_layout,$(1))
 
 # The lane's own views are used once its back end has written them. Until
 # then an abstract stands in, built from the lane's power stage (outline,

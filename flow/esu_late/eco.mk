@@ -7,7 +7,7 @@ ESU_LATE_FLOW  := flow/esu_late
 ESU_LATE_RTL   := $(patsubst rtl/%,$(LATE_SRC)/rtl/%,$(ESU_RTL))
 ESU_LATE_LIBS   = $(shell printf 'source flow/common/platform.tcl\nputs [concat $$layout_libs $$macro_libs]\n' | tclsh) \
                   $(realpath $(ESU_DIR)/lane/esu_lane_slow.lib)
-ESU_LATE_LAYOUT = ESU_BUILD_DIR=$(ESU_LATE_DIR) $(call run_layout,$(1))
+ESU_LATE_LAYOUT = ESU_BUILD_DIR=$(ESU_LATE_DIR) ESU_REVISION=esu_late $(call run_layout,$(1))
 
 # ------------------------------------------------------------------------
 # Late netlist
