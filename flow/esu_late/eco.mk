@@ -101,20 +101,20 @@ scan-check-late: $(LANE_EXPORT) $(CHECKS_DIR)/esu_late/esu.v $(SCAN_BENCH) scrip
 	  --netlist $(CHECKS_DIR)/esu_late/esu.v --chains $(CHECKS_DIR)/esu_late/esu.chains \
 	  --lane-netlist $(LANE_EXPORT) --lane-chains $(CHECKS_DIR)/lane/esu_lane.chains
 
-# Flat timing and the clock report of the late revision read sign-off's
-# netlist and extracted parasitics of esu_late, so they run after its
-# sign-off and fail without it.
+# The reference register check, flat timing and the clock report of the
+# late revision read sign-off's netlist and extracted parasitics of
+# esu_late, so they run after its sign-off and fail without it.
 LATE_EXTRACTED = $(foreach corner,SS TT FF,$(SIGNOFF_DIR)/esu_late/parasitics/$(corner).spef) \
                  $(SIGNOFF_DIR)/esu_late/layout/final.v
 
-flat-timing-late clock-report-late:
+reference-check-late flat-timing-late clock-report-late:
 	@for file in $(LATE_EXTRACTED); do \
 	  [ -f $$file ] || { echo "$@: FAIL, $$file is missing (run sign-off of esu_late first)"; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory $(patsubst %-late,%,$@) CHECK_TOP=esu_late
 
-OWN_CHECKS += equiv-late equiv-late-bad frozen-late scan-check-late flat-timing-late clock-report-late
-.PHONY: flat-timing-late clock-report-late
+OWN_CHECKS += equiv-late equiv-late-bad frozen-late scan-check-late reference-check-late flat-timing-late clock-report-late
+.PHONY: reference-check-late flat-timing-late clock-report-late
 
 # ------------------------------------------------------------------------
 # Hand-off
