@@ -45,21 +45,21 @@ clock pins of all 16 SRAMs. The arrival at each sink is taken midway between
 its early and late arrival under the 5% derates, and counts from the clock
 edge at the block pin, which the constraints drive with a BUFx4. The
 figures below come from ``make clock-report`` on the routed build of run
-R030 (the base top of commit b39186d, the layout of release 1.3), with the
-parasitics that sign-off extracted at each corner.
+R032 (commit c2a4256), with the parasitics that sign-off extracted at each
+corner.
 
 ==============  =====  ======  ======  ========  =========  ========  =========
 Clock           Mode   Corner  Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ==============  =====  ======  ======  ========  =========  ========  =========
-``clk``         func   SS      44,120  575.4     613.2      697.6     122.3
-``clk``         func   TT      44,120  412.1     438.9      500.8     88.7
-``clk``         func   FF      44,120  320.0     339.6      389.5     69.4
-``ring_clk``    func   SS      120     116.2     117.4      118.8     2.6
-``ring_clk``    func   TT      120     81.4      82.5       83.6      2.2
-``ring_clk``    func   FF      120     62.4      63.8       64.8      2.4
-``scan_clk``    shift  SS      44,240  443.5     651.9      731.1     287.6
-``scan_clk``    shift  TT      44,240  306.1     464.9      521.8     215.7
-``scan_clk``    shift  FF      44,240  229.2     358.1      403.0     173.8
+``clk``         func   SS      44,120  575.5     613.3      697.6     122.2
+``clk``         func   TT      44,120  412.2     439.0      500.8     88.6
+``clk``         func   FF      44,120  320.1     339.6      389.5     69.4
+``ring_clk``    func   SS      120     116.2     117.4      118.7     2.4
+``ring_clk``    func   TT      120     81.4      82.5       83.5      2.1
+``ring_clk``    func   FF      120     62.4      63.8       64.8      2.3
+``scan_clk``    shift  SS      44,240  443.4     651.9      731.1     287.8
+``scan_clk``    shift  TT      44,240  306.0     464.9      521.8     215.7
+``scan_clk``    shift  FF      44,240  229.1     358.1      403.0     173.9
 ==============  =====  ======  ======  ========  =========  ========  =========
 
 The sinks of ``clk`` at SS divide as follows.
@@ -67,9 +67,9 @@ The sinks of ``clk`` at SS divide as follows.
 =====================  ======  ========  =========  ========  =========
 Sinks                  Count   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 =====================  ======  ========  =========  ========  =========
-top registers          10,400  606.2     628.7      682.7     76.5
-lane registers         33,704  589.9     608.4      661.6     71.7
-SRAM clock pins        16      575.4     612.7      697.6     122.3
+top registers          10,400  606.3     628.8      682.7     76.5
+lane registers         33,704  590.0     608.5      661.7     71.7
+SRAM clock pins        16      575.5     612.8      697.6     122.2
 =====================  ======  ========  =========  ========  =========
 
 At every corner the latest sink of ``clk`` is an SRAM clock pin, whose
@@ -86,29 +86,56 @@ The late revision (section 6) adds three sinks to ``clk`` and three to
 ==============  =====  ======  ======  ========  =========  ========  =========
 Clock           Mode   Corner  Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ==============  =====  ======  ======  ========  =========  ========  =========
-``clk``         func   SS      44,123  575.4     613.2      697.8     122.4
-``clk``         func   TT      44,123  412.1     438.9      500.9     88.8
-``clk``         func   FF      44,123  320.0     339.6      389.6     69.5
-``ring_clk``    func   SS      123     116.3     118.4      120.7     4.4
+``clk``         func   SS      44,123  575.5     613.3      697.8     122.3
+``clk``         func   TT      44,123  412.2     439.0      500.9     88.7
+``clk``         func   FF      44,123  320.1     339.6      389.5     69.4
+``ring_clk``    func   SS      123     116.3     118.5      120.8     4.5
 ``ring_clk``    func   TT      123     81.5      83.2       84.9      3.4
-``ring_clk``    func   FF      123     62.5      64.3       66.0      3.5
-``scan_clk``    shift  SS      44,246  445.6     651.9      731.3     285.7
-``scan_clk``    shift  TT      44,246  307.5     464.9      521.9     214.3
-``scan_clk``    shift  FF      44,246  230.2     358.1      403.1     172.8
+``ring_clk``    func   FF      123     62.5      64.4       66.1      3.6
+``scan_clk``    shift  SS      44,246  443.4     651.9      731.2     287.8
+``scan_clk``    shift  TT      44,246  306.0     464.9      521.9     215.8
+``scan_clk``    shift  FF      44,246  229.1     358.1      403.0     173.9
 ==============  =====  ======  ======  ========  =========  ========  =========
 
 3. Port timing
 ==============
 
 The port budgets of the specification (section 6.1) count from the clock
-arrival at one reference register of the top, in each clock's domain. It is
-the top's own register whose arrival lies nearest the mean arrival over the
-top's own registers, and the lanes and SRAMs take no part in that mean. With
-several corners in one timing session the register whose largest distance
-from the mean over the corners is smallest is taken. Sign-off and the flat
-timing check of both levels pick the register by this rule, so the chip's
-tree must deliver ``clk`` to the block pin with the insertion delay that the
-block's Liberty view states.
+arrival at one reference register of the top in each clock's domain, the
+same register at every corner. It is the top's own register whose clock
+arrival, midway between its early and late arrival, lies nearest the mean
+over the top's own registers at SS, TT and FF together: the register whose
+largest distance from its corner's mean over the three corners is least,
+ties going to the first name in sort order. The lanes and SRAMs are
+macros with their timing views and take no part in the mean, and clock
+gates and dividers count as no registers. One register at every corner
+is what the chip times against: its paths to and from the block close at
+each corner against that register's clock, whose insertion delay the
+block's Liberty view states, so the register lies within a fraction of a
+picosecond of the mean at each corner rather than at one.
+
+``make references`` evaluates the rule on the routed top with the
+parasitics that sign-off extracted at each corner
+(``scripts/reference_registers.tcl``) and writes each revision's registers
+into both SDCs, from which sign-off, the flat timing check, the routed
+repair and the hand-off constraints take them; ``ESU_REVISION`` (``esu``
+or ``esu_late``) selects the revision's. ``make reference-check`` fails
+where an SDC names another register than the rule picks on the layout
+under check. Before the clock tree the budgets count from the clock's edge
+at its port. The layout stages ahead of the routed repair, for which no
+routed layout exists yet, count from the register nearest the mean in
+their own session. The registers of this layout (run R032) are below,
+with their largest distance from the mean over the three corners in the
+base and the late revision.
+
+============  =====  ======================================================  ==========
+Clock         Mode   Register (clock pin)                                    Gap (ps)
+============  =====  ======================================================  ==========
+``clk``       func   ``u_balancer.u_desc_queue.write_index[6]$_DFF_P_/CLK``  0.26, 0.25
+``ring_clk``  func   base: ``u_ring_node.ring_out_flit[4]$_DFF_P_/CLK``;     0.03, 0.04
+                     late: ``u_ring_node.settings_word[4]$_DFFE_PP_/CLK``
+``scan_clk``  shift  ``u_balancer.u_desc_queue.write_index[5]$_DFF_P_/CLK``  0.04, 0.02
+============  =====  ======================================================  ==========
 
 Every port other than the clocks is registered inside the block, except for
 the three pins below. The reset pins also gate the ready and valid outputs

@@ -82,6 +82,9 @@ R030   late    b39186d     record       +0.8      0          +7.2         0     
 R031   lane    8eb4714     release      +35.7     0          +11.3        0         0      52,017
 R031   top     8eb4714     release      +1.6      0          +6.8         0         0      75,920
 R031   late    8eb4714     release      +0.8      0          +7.2         0         0      75,995
+R032   top     c2a4256     timing       +1.1      0          +8.0         --        --     75,920
+R032   top     c2a4256     record       +2.1      0          +8.1         0         0      75,904
+R032   late    7eff899     record       +2.5      0          +8.1         0         0      75,982
 =====  ======  ==========  ===========  ========  =========  ===========  ========  =====  ==============
 
 2. Records
@@ -133,7 +136,11 @@ written by ``scripts/signoff_excerpt.py``; release 1.1's (R023) stand in
 the files at commit ded3bde. The trace excerpts are ``base_trace_excerpt.txt``
 (the base RTL against the RTL of commit 3624224) and ``late_trace_excerpt.txt``
 (the late RTL with ``keep_whole`` at 0 against the base RTL). ``signoff.csv``
-holds the figures that R028 recorded for the three levels, which R029's
-release run compared its own with; release 1.1's record (R022) stands in it
+holds the figures that R032 recorded for the two tops and R030 for the
+lane; R030's record of the tops, which R031's release run compared its own
+with, and R031's sign-off excerpts of the tops stand in the files at
+commit a82552d; the lane's excerpt is R031's. R032's timing row is
+release 1.3's layout timed by sign-off's timing checks alone from the
+named reference registers. R028 recorded the figures that R029's release run compared its own with; release 1.1's record (R022) stands in it
 at commit ded3bde. Release 1.0's record
 (R017, equal to R018's figures) stands in ``signoff.csv`` at commit 9ac2711.
