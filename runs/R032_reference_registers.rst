@@ -166,10 +166,16 @@ revisions (``clk`` in func: mean 613.3 ps at SS and 339.6 ps at FF over
 comparison with release 1.1's list, the late equivalence and the frozen
 comparison.
 
+``scripts/beat_minimum.tcl`` ran on the same build at FF in both modes:
+the earliest beat arrival at a lane pin is 82.0 ps after that lane's mean
+register clock (``u_lane2/beat_node[1]``) and the earliest settings
+arrival 106.2 ps (``u_lane0/cfg_leaky_slope[11]``, shift), as in R030,
+against the lane's minimum of 40 ps.
+
 Not run
 -------
 
 No ``make signoff`` run over all three levels at one commit, no release
-run with ``--release`` and no hand-off were made on this layout, and the
-CI run was made on commit 7eff899 and on the final commit, without the
-whole sign-off.
+run with ``--release`` and no hand-off were made on this layout. CI
+(``.ci/run``, which holds no whole sign-off) passed 10 of 10 steps in a
+clean clone with an empty HOME on commits 7eff899 and 49bf437.
