@@ -114,8 +114,8 @@ each corner against that register's clock, whose insertion delay the
 block's Liberty view states, so the register lies within a fraction of a
 picosecond of the mean at each corner rather than at one.
 
-``make references`` evaluates the rule on the routed top with the
-parasitics that sign-off extracted at each corner
+``make references`` evaluates the rule in the layout timer on the routed
+top with the parasitics that sign-off extracted at each corner
 (``scripts/reference_registers.tcl``) and writes each revision's registers
 into both SDCs, from which sign-off, the flat timing check, the routed
 repair and the hand-off constraints take them; ``ESU_REVISION`` (``esu``

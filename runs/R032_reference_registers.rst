@@ -55,6 +55,13 @@ revision into both SDCs. Sign-off, flat timing, the clock report and the
 routed repair take them from there; the stages ahead of the routed repair
 keep the helper's pick of their own session, since no routed layout
 exists yet, so the base up to ``5_2_route`` is byte for byte release 1.3's.
+On release 1.3's layout OpenROAD's timer, given the same inputs with the
+three corners loaded, ranked the candidates within 0.3 ps of each other
+differently (``u_balancer.u_desc_queue.g_prefetch[1].entry[52]`` first for
+``clk``, ``write_index[6]`` fifth), read the ``ring_clk`` mean 1.1 ps
+later, and crashed when the second mode was linked; the rule is therefore
+evaluated in the layout timer, and the register it names is what every
+check takes.
 ``make reference-check`` fails where an SDC names another register than
 the rule picks on the layout under check, and ``reference-check-bad``
 shows it failing on an SDC that names ``u_merge.out_sum[6][17]`` and on
