@@ -201,7 +201,8 @@ from those above.
        delay cell of its own.
      - The south inputs' setup at SS and hold at FF in runs R024, R025,
        R027 and every sign-off run; in release run R029, +0.06 ps setup at
-       SS and +2.5 ps shift hold at FF.
+       SS and +2.5 ps shift hold at FF; in release run R033, +2.1 ps setup
+       at SS and +8.1 ps shift hold at FF.
    * - S3
      - The late patch's failing path runs from ``cfg_threshold`` through the
        base's hold cells and the settings compare into ``cfg_keep_whole``.
@@ -217,7 +218,8 @@ from those above.
        placed by the split register, was clocked from its unit's leaf 98 um
        away (122.7 ps of slew against 60). Commit 2b34985 clocks new
        registers from the nearest leaf of their domain; that late top is
-       not signed off (R029).
+       not signed off (R029). The late top of release run R033 passes every
+       check, ``clocks`` included (34.8 ps of slew at TT).
    * - S4
      - Lane and top margins on power overlap, since the top counts four
        lanes at their own power.

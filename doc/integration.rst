@@ -44,9 +44,10 @@ here. The sinks are the registers of the top and of the four lanes and the
 clock pins of all 16 SRAMs. The arrival at each sink is taken midway between
 its early and late arrival under the 5% derates, and counts from the clock
 edge at the block pin, which the constraints drive with a BUFx4. The
-figures below come from ``make clock-report`` on the routed build of run
-R032 (commit c2a4256), with the parasitics that sign-off extracted at each
-corner.
+figures below come from ``make clock-report`` on the routed build of
+release run R033 (commit e842d84), with the parasitics that sign-off
+extracted at each corner; that build's layouts are byte for byte run
+R032's.
 
 ==============  =====  ======  ======  ========  =========  ========  =========
 Clock           Mode   Corner  Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
@@ -124,7 +125,7 @@ where an SDC names another register than the rule picks on the layout
 under check. Before the clock tree the budgets count from the clock's edge
 at its port. The layout stages ahead of the routed repair, for which no
 routed layout exists yet, count from the register nearest the mean in
-their own session. The registers of this layout (run R032) are below,
+their own session. The registers of this layout (run R033, as in R032) are below,
 with their largest distance from the mean over the three corners in the
 base and the late revision.
 

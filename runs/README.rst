@@ -85,6 +85,9 @@ R031   late    8eb4714     release      +0.8      0          +7.2         0     
 R032   top     c2a4256     timing       +1.1      0          +8.0         --        --     75,920
 R032   top     c2a4256     record       +2.1      0          +8.1         0         0      75,904
 R032   late    7eff899     record       +2.5      0          +8.1         0         0      75,982
+R033   lane    e842d84     release      +35.7     0          +11.3        0         0      52,017
+R033   top     e842d84     release      +2.1      0          +8.1         0         0      75,904
+R033   late    e842d84     release      +2.5      0          +8.1         0         0      75,982
 =====  ======  ==========  ===========  ========  =========  ===========  ========  =====  ==============
 
 2. Records
@@ -119,7 +122,11 @@ crossings mended in the RTL, the top laid out again and its record; its
 first row is sign-off's ``--only slack`` on the first layout of the mended
 RTL, whose shift hold missed) and ``R031_release.rst`` (release 1.3,
 commit 8eb4714: SIGNOFF PASS with the release bars at all three levels,
-own checks failing on the base top's flat port timing). Short excerpts of R031's sign-off reports,
+own checks failing on the base top's flat port timing) and
+``R032_reference_registers.rst`` (the named reference registers, both tops
+recorded) and ``R033_release.rst`` (the main line at commit e842d84:
+SIGNOFF PASS with the release bars at all three levels, own checks PASS,
+hand-off). Short excerpts of R033's sign-off reports,
 with the worst setup and hold path per mode and corner, are in
 ``esu_lane_signoff_excerpt.txt``, ``esu_signoff_excerpt.txt`` and
 ``esu_late_signoff_excerpt.txt``.
@@ -137,9 +144,11 @@ the files at commit ded3bde. The trace excerpts are ``base_trace_excerpt.txt``
 (the base RTL against the RTL of commit 3624224) and ``late_trace_excerpt.txt``
 (the late RTL with ``keep_whole`` at 0 against the base RTL). ``signoff.csv``
 holds the figures that R032 recorded for the two tops and R030 for the
-lane; R030's record of the tops, which R031's release run compared its own
-with, and R031's sign-off excerpts of the tops stand in the files at
-commit a82552d; the lane's excerpt is R031's. R032's timing row is
+lane, which R033's release run compared its own with. R030's record of
+the tops, which R031's release run compared its own with, and R031's
+sign-off excerpts of the tops stand in the files at commit a82552d; R031's
+excerpt of the lane and R032's of the tops stand in those at commit
+e842d84. R032's timing row is
 release 1.3's layout timed by sign-off's timing checks alone from the
 named reference registers. R028 recorded the figures that R029's release run compared its own with; release 1.1's record (R022) stands in it
 at commit ded3bde. Release 1.0's record
